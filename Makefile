@@ -1,0 +1,60 @@
+# Molfetta-RTU: synthesis, equivalence, layout and sign-off of every level.
+# tools/README.rst says which tool runs each step.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# Levels, partitions first
+PARTITIONS := rtu_slice rtu_sched
+LEVELS := $(PARTITIONS) rtu_top
+
+design_rtu_top := design.json
+design_rtu_slice := designs/rtu_slice.json
+design_rtu_sched := designs/rtu_sched.json
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+$(foreach level,$(LEVELS),$(eval files_$(level) := $(call json_files,$(design_$(level)))))
+
+# The top is synthesized with the partitions as black boxes
+blackboxes_rtu_top := $(PARTITIONS)
+
+# Functional constraints, which synthesis reads
+$(foreach level,$(LEVELS),$(eval sdc_$(level) := constraints/$(level)_func.sdc))
+
+all: synth
+.PHONY: all
+
+include $(wildcard tools/*.mk)
+include $(wildcard flow/*.mk)
+
+# Sign-off runs while working: the quick groups, and the constraints on each
+# level's synthesized netlist or on the placed slice, which the layout flow
+# names in placed_def_rtu_slice
+signoff-quick-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-quick/$*
+
+signoff-early-%: synth-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/signoff-early/$*
+
+signoff-early-placed-rtu_slice:
+	signoff run signoff/rtu_slice.toml --early $(placed_def_rtu_slice) --out $(BUILD)/signoff-early/rtu_slice-placed
+
+.PHONY: signoff-early-placed-rtu_slice
+
+# Continuous integration: every level's sources, bench and constraints, and the
+# node slice through global placement with its netlist proved against the RTL.
+# Every step runs, and any failure fails the whole.
+ci_steps := $(addprefix signoff-quick-,$(LEVELS)) place-ci-rtu_slice equiv-placed-rtu_slice \
+  signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top check-floorplan
+
+ci:
+	@failed=""; \
+	for step in $(ci_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+
+.PHONY: ci

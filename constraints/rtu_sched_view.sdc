@@ -1,0 +1,3 @@
+# Ray scheduler, timing views
+set constraint_mode view
+source [file join [file dirname [info script]] rtu_sched.sdc]

@@ -1,0 +1,3 @@
+# Node slice, layout flow
+set constraint_mode flow
+source [file join [file dirname [info script]] rtu_slice.sdc]

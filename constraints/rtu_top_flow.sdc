@@ -1,0 +1,3 @@
+# Ray traversal unit top, layout flow
+set constraint_mode flow
+source [file join [file dirname [info script]] rtu_top.sdc]

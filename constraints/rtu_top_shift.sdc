@@ -1,0 +1,3 @@
+# Ray traversal unit top, scan shift
+set constraint_mode shift
+source [file join [file dirname [info script]] rtu_top.sdc]

@@ -1,0 +1,45 @@
+# Ray scheduler partition
+include = "signoff/rtu_sched.limits.toml"
+design = "designs/rtu_sched.json"
+
+[files]
+synth = "build/rtu_sched/synth/rtu_sched.v"
+def = "build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.def"
+gds = "build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_sched_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets, as shares of the mode's period (constraints/README.rst)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["disp_*", "done_credit", "box_credit", "parent_credit", "ret_*", "hit_*"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["req_*", "done_valid", "done_data", "drop_*", "rays_in_flight"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
