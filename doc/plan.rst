@@ -397,37 +397,61 @@ most 4 fetches per cycle, that margin already rules out ``RAYS`` above 93.
 Where no value meets both, the throughput wins and the planned size is
 corrected here.
 
-The cell ceilings are twice each estimate. The figures below are filled in
-from the first synthesis.
+The cell ceilings are twice each estimate, and the size check allows the
+synthesized netlist 1.5 times the ceiling. The first synthesis of every level
+(slow corner, registers kept, before scan, clock tree and repair) gave the
+figures below. The run is recorded in *Sizing run* under runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 28 16 14 14 14 14
 
    * - Level
-     - Estimate (cells)
-     - Synthesized (cells)
-     - Macros
+     - First estimate
+     - 48 rays
+     - 64 rays
+     - 80 rays
+     - Size bar
    * - ``rtu_slice``, each of four
      - 19,000
-     - first synthesis pending
-     - 4 × ``fakeram_256x128``
-   * - ``rtu_sched`` at 64 rays
+     - 2,069
+     - 2,069
+     - 2,069
+     - 57,000
+   * - ``rtu_sched``
      - 22,000
-     - first synthesis pending
-     - none
+     - 37,821
+     - 53,780
+     - 74,372
+     - 66,000
    * - ``rtu_top``, own logic
      - 12,000
-     - first synthesis pending
-     - none
-   * - all levels, placed
+     - 6,066
+     - 6,066
+     - 6,066
+     - 36,000
+   * - all levels, synthesized
      - 110,000
-     - first synthesis pending
-     - 16
-   * - chosen ``RAYS``
-     - 64 (planned)
-     - first synthesis pending
+     - 52,163
+     - 68,122
+     - 88,714
      -
+
+The reference model meets the scaled rate with 10% to spare at 48, 64 and 80
+rays, and not at 96 (3.84 against 4.13 fetches per cycle). Of those, 80 rays
+would come nearest 110,000 cells, but its scheduler (74,372 cells) is over the
+66,000 that the size check allows for the scheduler's ceiling of 44,000. We
+therefore set ``RAYS`` to 64, the largest value that meets both the rate and
+every level's limits. It gives 3.71 fetches per cycle in the model and 3.65 in
+the testbench's workload run.
+
+The slice is far below its first estimate, because its queues are small and
+its storage is in the SRAMs, and the scheduler is far above it, as the design
+review predicted. We correct the planned sizes to the measured ones: about
+2,100 cells for each slice, 54,000 for the scheduler and 6,000 for the top's
+own logic, so about 68,000 synthesized cells in all. Placement adds scan,
+repair buffers and taps, and the placed total is held against 110,000 by the
+project's own count. Nothing is added to the design to reach a size.
 
 
 Memories
