@@ -43,7 +43,7 @@ on ``RAYS``.
      - 10,815
      - 320
 
-The rate model (*Rate estimate* under runs/) meets ``2.75 × RAYS / 64`` at 48,
+The rate model (*Reference model fetch rate* under runs/) meets ``2.75 × RAYS / 64`` at 48,
 64 and 80 rays and misses it at 96. The totals over all levels are 52,163,
 68,122 and 88,714 cells for those three values. At 80 rays the scheduler is
 over the size check's 66,000 cells (1.5 times its ceiling of 44,000), so the
