@@ -1,0 +1,189 @@
+# Physical flow through placement for the partitions and the top
+#
+# Each level runs in build/flow/LEVEL. A stage reruns when the hash of its
+# inputs changes: its stamp file is rewritten only then, and the stage's done
+# file depends on the stamp.
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := build/flow
+FLOW_LEVELS := rtu_slice rtu_sched rtu_top
+FLOW_PARTITIONS := rtu_slice rtu_sched
+
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
+
+# Each level's netlist from synthesis, and the flow's SDC, which sources the
+# constraints with scan_en left free
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_SDC_$(level) ?= build/$(level)/synth/$(level).sdc))
+
+# What the checks after placement read: the node slice stops at global
+# placement in continuous integration
+placed_def_rtu_slice := $(call flow_results,rtu_slice)/3_3_place_gp.def
+placed_netlist_rtu_slice := $(call flow_results,rtu_slice)/3_3_place_gp.v
+placed_def_rtu_sched := $(call flow_results,rtu_sched)/3_place.def
+placed_netlist_rtu_sched := $(call flow_results,rtu_sched)/3_place.v
+placed_def_rtu_top := $(call flow_results,rtu_top)/3_place.def
+placed_netlist_rtu_top := $(call flow_results,rtu_top)/3_place.v
+
+# Cells kept out of repair. DFFHQx4 and the low-phase flops have no scan twin
+# with the same output.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Hook scripts by stage
+FLOW_FLOORPLAN_rtu_slice := flow/scripts/block_outline.tcl flow/scripts/slice_floorplan.tcl \
+  flow/scripts/pin_groups.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn_block.tcl
+FLOW_FLOORPLAN_rtu_sched := flow/scripts/block_outline.tcl flow/scripts/sched_floorplan.tcl \
+  flow/scripts/pin_groups.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn_block.tcl
+FLOW_FLOORPLAN_rtu_top := flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/pin_groups.tcl \
+  flow/scripts/top_layer_rc.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/pdn_top.tcl \
+  $(foreach level,$(FLOW_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(level).lef \
+    $(FLOW_WORK)/$(level)/views/$(level)_slow.lib $(FLOW_WORK)/$(level)/views/$(level)_fast.lib)
+FLOW_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
+
+FLOW_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
+FLOW_GLOBAL_STAGES := 3_3_place_gp
+FLOW_DETAIL_STAGES := 3_4_place_resized 3_place
+
+.PHONY: FORCE
+FORCE:
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(FLOW_DONT_USE) $(PNR_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# DEF beside each stage's database
+define stage_defs
+	$(foreach stage,$(2),$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=def_$(stage) FLOW_STAGE=$(stage))
+	)
+endef
+
+define flow_level
+
+# Floorplan: outline, macros, pins, scan flops, taps and supply grid
+$(FLOW_WORK)/$(1)/floorplan.sha: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(wildcard constraints/$(1)*.sdc) \
+    flow/$(1)/config.mk $(FLOW_FLOORPLAN_$(1)) tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/floorplan.done: $(FLOW_WORK)/$(1)/floorplan.sha
+	rm -rf $(call flow_results,$(1)) $(FLOW_WORK)/$(1)/logs $(FLOW_WORK)/$(1)/reports
+	mkdir -p $(call flow_results,$(1))
+	cp $(FLOW_NETLIST_$(1)) $(call flow_results,$(1))/1_2_yosys.v
+	cp $(FLOW_SDC_$(1)) $(call flow_results,$(1))/1_2_yosys.sdc
+	$(call pnr_make,$(1),do-1_synth do-floorplan)
+	$(call stage_defs,$(1),$(FLOW_FLOORPLAN_STAGES))
+	touch $$@
+
+# Global placement with the chains stitched
+$(FLOW_WORK)/$(1)/global.sha: $(FLOW_WORK)/$(1)/floorplan.sha flow/$(1)/config.mk \
+    $(FLOW_PLACE_SCRIPTS) tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/global.done: $(FLOW_WORK)/$(1)/global.sha $(FLOW_WORK)/$(1)/floorplan.done
+	$(call pnr_make,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage_defs,$(1),$(FLOW_GLOBAL_STAGES))
+	touch $$@
+
+# Repair and detailed placement
+$(FLOW_WORK)/$(1)/place.sha: $(FLOW_WORK)/$(1)/global.sha flow/$(1)/config.mk \
+    flow/scripts/repair_setup.tcl tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/place.done: $(FLOW_WORK)/$(1)/place.sha $(FLOW_WORK)/$(1)/global.done
+	$(call pnr_make,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_defs,$(1),$(FLOW_DETAIL_STAGES))
+	touch $$@
+
+# Placed timing at the slow corner in each mode, with the worst paths
+$(FLOW_WORK)/$(1)/timing.done: $(FLOW_WORK)/$(1)/place.done flow/scripts/place_timing.tcl \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	$(foreach mode,func shift,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_timing.tcl \
+	  RUN_LOG_NAME_STEM=place_timing_$(mode) FLOW_MODE=$(mode) \
+	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc)
+	)
+	touch $$@
+
+# Constraints, macros and supplies after global placement
+$(FLOW_WORK)/$(1)/checks.done: $(FLOW_WORK)/$(1)/global.done flow/scripts/ci_checks.tcl
+	$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks FLOW_STAGE=3_3_place_gp)
+	touch $$@
+
+# Views for the parent, a session for each corner
+$(FLOW_WORK)/$(1)/views.done: $(FLOW_WORK)/$(1)/place.done flow/scripts/write_views.tcl \
+    build/$(1)/synth/$(1)_view.sdc
+	mkdir -p $(FLOW_WORK)/$(1)/views
+	$(foreach corner,slow fast,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) FLOW_CORNER=$(corner) FLOW_VIEWS=$(PROJECT_DIR)/$(FLOW_WORK)/$(1)/views \
+	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(1)_view.sdc)
+	)
+	touch $$@
+
+$(FLOW_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1)_slow.lib $(FLOW_WORK)/$(1)/views/$(1)_fast.lib: \
+    $(FLOW_WORK)/$(1)/views.done
+
+.PHONY: floorplan-$(1) global-$(1) place-$(1) timing-$(1) place-checks-$(1) views-$(1)
+floorplan-$(1): $(FLOW_WORK)/$(1)/floorplan.done
+global-$(1): $(FLOW_WORK)/$(1)/global.done
+place-$(1): $(FLOW_WORK)/$(1)/place.done
+timing-$(1): $(FLOW_WORK)/$(1)/timing.done
+place-checks-$(1): $(FLOW_WORK)/$(1)/checks.done
+views-$(1): $(FLOW_WORK)/$(1)/views.done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Continuous integration: the node slice through global placement, checked
+.PHONY: place-ci-rtu_slice
+place-ci-rtu_slice: place-checks-rtu_slice
+
+# Floorplan and scan targets. check-floorplan holds the node slice at global
+# placement, as continuous integration places it; check-floorplan-all holds
+# every level once placed.
+define check_floorplan
+	$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan FLOW_STAGE=$(2) CHECK_CONFIG=$(PROJECT_DIR)/$(3))
+endef
+
+.PHONY: check-floorplan check-floorplan-all check-floorplan-test
+check-floorplan: $(FLOW_WORK)/rtu_slice/global.done
+	$(call check_floorplan,rtu_slice,3_3_place_gp,flow/rtu_slice/config.mk)
+
+check-floorplan-all: $(foreach level,$(FLOW_LEVELS),check-floorplan-placed-$(level))
+
+$(foreach level,$(FLOW_LEVELS),$(eval check-floorplan-placed-$(level): $(FLOW_WORK)/$(level)/place.done ; \
+  $(call check_floorplan,$(level),3_place,flow/$(level)/config.mk)))
+
+# The check must fail on a configuration that puts the links on the wrong edge
+check-floorplan-test: $(FLOW_WORK)/rtu_slice/global.done
+	@if $(call check_floorplan,rtu_slice,3_3_place_gp,tests/floorplan/wrong_pin_side.mk) \
+	    > $(FLOW_WORK)/check_floorplan_test.log 2>&1; then \
+	  echo "check-floorplan-test: the check passed a wrong pin side"; exit 1; \
+	elif ! grep -q "pin side PIN_EDGE_LINKS is top" $(FLOW_WORK)/check_floorplan_test.log; then \
+	  echo "check-floorplan-test: the check failed for another reason"; \
+	  grep FAIL $(FLOW_WORK)/check_floorplan_test.log; exit 1; \
+	else \
+	  grep FAIL $(FLOW_WORK)/check_floorplan_test.log; \
+	  echo "check-floorplan-test: the wrong pin side is caught"; \
+	fi
+
+# Placement pictures for the documents, drawn by OpenROAD from the DEF. The
+# top needs more pixels for its cells to show between the partitions.
+FLOW_IMAGES := $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png)
+FLOW_IMAGE_WIDTH_rtu_slice := 1200
+FLOW_IMAGE_WIDTH_rtu_sched := 1200
+FLOW_IMAGE_WIDTH_rtu_top := 2400
+OPENROAD ?= openroad
+
+doc/images/%_place.png: $(FLOW_WORK)/%/place.done flow/scripts/save_image.tcl
+	mkdir -p $(@D)
+	$(call pnr_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image \
+	  FLOW_STAGE=3_place FLOW_IMAGE=$(PROJECT_DIR)/$@ FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH_$*),$(OPENROAD))
+
+.PHONY: place-images
+place-images: $(FLOW_IMAGES)

@@ -1,0 +1,33 @@
+# Ray scheduler partition
+export DESIGN_NAME = rtu_sched
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export FLOOR_UTILIZATION = 50
+export FLOOR_ASPECT = 1.0
+export FLOOR_MARGIN = 0.54
+export PIN_EDGE_SLICE0 = bottom
+export PIN_EDGE_SLICE1 = left
+export PIN_EDGE_SLICE2 = bottom
+export PIN_EDGE_SLICE3 = right
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/block_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/sched_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_block.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
+export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_sched_func.sdc
+export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
+export SCAN_BAND_ROWS = 10

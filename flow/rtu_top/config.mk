@@ -1,0 +1,49 @@
+# Ray traversal unit top
+export DESIGN_NAME = rtu_top
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Partitions as views of their placed blocks
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/rtu_slice/views/rtu_slice.lef \
+  $(PROJECT_DIR)/build/flow/rtu_sched/views/rtu_sched.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/flow/rtu_slice/views/rtu_slice_slow.lib \
+  $(PROJECT_DIR)/build/flow/rtu_sched/views/rtu_sched_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(PROJECT_DIR)/build/flow/rtu_slice/views/rtu_slice_fast.lib \
+  $(PROJECT_DIR)/build/flow/rtu_sched/views/rtu_sched_fast.lib
+
+# Floorplan
+export TOP_CHANNEL = 9.6
+export TOP_EDGE = 4
+export TOP_WEST_BAND = 16
+export TOP_AXI_WIDTH = 12
+export TOP_MIDDLE_BAND = 10
+export TOP_SOUTH_BAND = 10
+export TOP_KEEPOUT_PCT = 15
+export PIN_EDGE_LINKS = bottom
+export PIN_EDGE_HOST = left
+export PIN_EDGE_AXI = top
+export PIN_EDGE_CLOCKS = right
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/top_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
+export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_top_func.sdc
+export SCAN_CHAINS = axi_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
+export SCAN_BAND_ROWS = 10

@@ -1,0 +1,29 @@
+# Top supply grid
+#
+# Rails and M5/M6 straps in the top's own regions, an M8/M9 mesh over the
+# whole die (the PLL keep-out included, which bars M1 to M7 only), and via
+# stacks from M9 down onto every partition's M6 straps. M9 straps of one net
+# are 20 um apart, so each M6 strap of a partition is fed at least every
+# 20 um along its length.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 straps join the M9 straps that cross them
+define_pdn_grid -macro -name partitions -instances {u_slice.* u_sched} -voltage_domains CORE \
+  -grid_over_pg_pins
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
