@@ -136,7 +136,8 @@ filled in as they land.
        axi_clk.
      - medium
      - Counters and flags on core_clk, AXI actions as levels, no logic that
-       depends on the phase, and the arrival window as source latency.
+       depends on the phase, and the arrival window as uncertainty between
+       the two clocks.
      - ``+test=axi_phase``, ``+test=axi_reset``, top timing with the window
      - not run yet
    * - R13

@@ -479,8 +479,9 @@ Clocks, resets and modes
 
 No clock is asynchronous and there are no synchronizers. axi_clk is divided by
 2 from the core_clk source outside the block. In the constraints it is a
-generated clock of core_clk, with its arrival window at the ports given as
-source latency (see Margins and budgets), and every path between the two
+generated clock of core_clk, with its arrival window at the ports carried as
+uncertainty between the two clocks (see Margins and budgets), and every path
+between the two
 clocks is timed. No logic depends on which core_clk edge is also an axi_clk
 edge. Counters and sticky flags live on core_clk and are sampled by AXI reads,
 and AXI writes reach the core as levels.
@@ -565,9 +566,10 @@ bank select is made inside one pin channel.
 First-cut sizes
 ---------------
 
-We assume an average placed cell of about 0.2 um² until the first synthesis
-gives the real figure. Utilization here is standard-cell area over the area
-outside the SRAMs and their halos.
+These are the sizes that the plan started from, before the first synthesis.
+They assumed an average placed cell of about 0.2 um² and counted utilization
+as standard-cell area over the area outside the SRAMs and their halos. The
+outlines that were placed are given under *Placed outlines* below.
 
 .. list-table::
    :header-rows: 1
@@ -597,6 +599,46 @@ outside the SRAMs and their halos.
 Plain channels between partitions are 10 um wide at most. The grid is derived
 again from the first synthesis at 52% (slice) and 50% (scheduler), and at RTL
 freeze the outline joins the limits as a goal on the die area.
+
+Placed outlines
+---------------
+
+The layout counts utilization as the sign-off does: standard cells and macros
+over the core area. The slice holds only about 360 um² of logic beside
+5,620 um² of SRAM, so its outline is set by the four SRAMs and their pin
+channels, and the 52% of the first plan's definition can't be reached with
+this little logic. These figures come from the placement runs recorded under
+runs/ (slice-2, sched-2 and top-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 20 20 18
+
+   * - Level
+     - Outline (um)
+     - Utilization, synthesized
+     - Utilization, placed
+     - Placed cells
+   * - ``rtu_slice``
+     - 114.1 × 102.9
+     - 51.9%
+     - 54.4%
+     - 3,757
+   * - ``rtu_sched``
+     - 125.3 × 125.3
+     - 50.0%
+     - 61.0%
+     - 67,667
+   * - ``rtu_top``
+     - 404.8 × 256.2 (1.58:1)
+     -
+     -
+     - 14,333 of its own
+
+The top's channels are 9.6 um wide, and the PLL keep-out is 133 × 117 um,
+15.0% of the outline. The placed cells of all levels add up to 97,028 (four
+slices, the scheduler and the top's own cells), against about 110,000 in the
+requirements.
 
 Pins
 ----
@@ -726,8 +768,13 @@ would take almost all of the top's share and leave nothing for hold fixes. The t
 and cross-level paths for the ECO revision's 10 ps hold uncertainty.
 
 The arrival window of axi_clk against core_clk (0 to 60 ps late at the ports)
-is set as source latency on the generated clock. Both ends of the window are
-then timed in both directions between the clocks.
+would naturally be a source latency on the generated clock, but the sign-off
+refuses a source latency there, because it replaces the latency that it
+measures. The window is therefore carried as uncertainty between the two
+clocks, so that both of its ends are timed in both directions. From core_clk
+to axi_clk the setup uncertainty stays 35 ps and the hold uncertainty grows to
+65 ps. From axi_clk to core_clk the setup uncertainty grows to 95 ps and the
+hold uncertainty stays 5 ps.
 
 
 Departures from the first plan
@@ -756,3 +803,11 @@ are the places where this specification differs from the first plan.
   for them.
 * Port budgets for the resets and the scan ports are set here, since the
   requirements give none.
+* The axi_clk arrival window is carried as uncertainty between the two clocks
+  rather than as source latency, which the sign-off refuses on a generated
+  clock.
+* The planned cell counts are corrected to the first synthesis (see Sizing):
+  about 2,100 cells for each slice, 54,000 for the scheduler and 6,000 for the
+  top, where the first plan had 19,000, 22,000 and 12,000.
+* The slice's outline is set by its SRAMs rather than by 52% utilization of
+  its logic, which is too small to fill one (see Placed outlines).
