@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_sched",
     "plusargs": [
       "+test=workload",
@@ -67,7 +67,8 @@
       "+test=axi_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi_phase +axi_phase=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/",
