@@ -28,7 +28,7 @@ filled in as they land.
      - Node ``n`` in slice ``{n[1], n[0] ^ n[2]}`` at local index
        ``n[10:2]``.
      - ``+test=octant`` (no slice above about 30% of the fetches, rate met)
-     - not run yet
+     - passes at ce92a66: 3.345 fetches per cycle, largest slice 29.9%. The per-slice totals would balance under ``n mod 4`` too, so the rate is the part that shows the fix
    * - R2
      - On a seven-node tree, a subtree ray left its subtree through the root's
        sibling, a root miss followed the unused sibling link until its limit,
@@ -39,7 +39,7 @@ filled in as they land.
        limit), a finish on reaching the root from a child without a fetch,
        and the mask test in the slice.
      - ``+test=rules``, ``+test=limit``
-     - not run yet
+     - passes at ce92a66
    * - R3
      - A short core reset in mid-traffic cleared the link credits while the
        lanes still owed pulses, so the count wrapped to 0 (hang) or rose to
@@ -50,7 +50,7 @@ filled in as they land.
        same serial, valid-only inputs are ignored in reset, and the minimum
        reset length covers the lanes' drain.
      - ``+test=core_reset``, ``+test=both_resets``
-     - not run yet
+     - passes at ce92a66 (14 reset offsets)
    * - R4
      - A ray table entry behind its own clock gate kept its valid bit through
        reset, because the gate's enable stayed 0, and later completed as a
@@ -60,7 +60,7 @@ filled in as they land.
      - Every clock gate's enable includes the reset, and the minimum length
        counts the gate's latch.
      - four-state reset simulation, ``+test=core_reset``
-     - not run yet
+     - passes at ce92a66; the four-state reset simulation is not run yet
    * - R5
      - A fetch between the two beats of a node read the new low half with the
        old links. A core reset between the beats shifted every later node by
@@ -70,7 +70,7 @@ filled in as they land.
        once, and the load stream restarts at a node boundary after
        core_rst_n.
      - ``+test=load``, ``+test=core_reset``
-     - not run yet
+     - passes at ce92a66
    * - R6
      - Counting its blocks at 64 rays put the scheduler at about 9,000 scan
        flops and 28,000 to 60,000 cells against an estimate of 22,000, and
@@ -82,7 +82,7 @@ filled in as they land.
        reference model shows meeting the scaled rate with 10% to spare.
      - first synthesis of every level at the chosen ``RAYS``, and the
        reference model's rate at ``RAYS`` from 48 to 96
-     - not run yet
+     - sizing run: 53,780 cells at 64 rays, RAYS set to 64
    * - R7
      - The 548 link nets of u_slice1 and u_slice3 cross a partition on M7
        with no repeater and reach about 137 ps, inside 150 ps but over the
@@ -94,7 +94,7 @@ filled in as they land.
        paths.
      - timing of the routed base at SS and FF with the ECO constraints,
        counting changes against 4% of each level's instances
-     - not run yet
+     - not run yet: no routed layout
    * - R8
      - With one pool of request credits, a lane that held back its credits for 30
        cycles let box fetches fill the slice's queue, and a parent fetch
@@ -102,7 +102,7 @@ filled in as they land.
      - medium
      - A 2-entry parent queue in each slice with its own request credits.
      - ``+test=parent_stall``
-     - not run yet
+     - passes at ce92a66: three parent fetches in 26 cycles against a bound of 29
    * - R9
      - The kit's SRAM model ORs a write into the word, so a first load read
        back unknown and a first child of 2 reloaded over 4 read 6.
@@ -110,7 +110,7 @@ filled in as they land.
      - The project's own simulation model of the macro, with overwrite and
        the kit's unknown behaviour.
      - ``+test=load`` (a second scene over the first, read back)
-     - not run yet
+     - passes at ce92a66 (reload of every node read back on the links)
    * - R10
      - A dispatch of tag 9 while ray 9 had a parent fetch in flight rewrote
        the entry, and the old link return moved the new ray.
@@ -118,7 +118,7 @@ filled in as they land.
      - A dispatch with a tag of ``RAYS`` or more, or a tag in flight, is
        dropped and counted with no completion.
      - ``+test=rules`` (busy tag, tag ``RAYS``)
-     - not run yet
+     - passes at ce92a66
    * - R11
      - With the limit counted over all dispatches and a 10-bit total, a
        traversal of 3,070 fetches was suspended at 1,023 and every resume was
@@ -128,7 +128,7 @@ filled in as they land.
        only seeds the serial and the saturating total.
      - ``+test=limit`` (a full-tree hit with limit 256, resumed until it
        finishes)
-     - not run yet
+     - passes at ce92a66
    * - R12
      - A one-cycle core event counted by axi_clk logic was seen or missed
        with the divider's phase, an AXI write strobe acted twice on
@@ -139,7 +139,7 @@ filled in as they land.
        depends on the phase, and the arrival window as uncertainty between
        the two clocks.
      - ``+test=axi_phase``, ``+test=axi_reset``, top timing with the window
-     - not run yet
+     - passes at ce92a66 on both divider phases; placed top timing with the window: +53.4 ps
    * - R13
      - A partition fed along its whole M6 pins never sees the drop along M6
        between the top's via stacks, 0.64% at a 50 um pitch, so both levels
@@ -148,7 +148,7 @@ filled in as they land.
      - Via stacks every 20 um or less, and each partition's IR run fed at
        those landing points.
      - slice IR run fed at the landing points
-     - not run yet
+     - not run yet: no routed layout
    * - R14
      - A 2-cycle lane model shortens both loops and passes a design that
        misses with the real lane, and a build at 32 rays scores 2.6 with 1.3
@@ -156,7 +156,7 @@ filled in as they land.
      - medium
      - Goals of 6 box-test cycles and 48 to 96 rays on the workload run.
      - ``+test=workload`` with the sign-off goals
-     - not run yet
+     - workload at ce92a66: 3.651 fetches per cycle, 64 rays, 6-cycle lane
    * - R15
      - An ECO configuration that includes the locked limits cannot set the
        data slew again, and an added catch-all uncertainty entry is never
@@ -166,14 +166,14 @@ filled in as they land.
        and axi_clk, and the 110 ps slew stands in the ECO constraints and the
        project's own check.
      - an ECO sign-off run whose constraints keep 5 ps or 150 ps must fail
-     - not run yet
+     - not run yet: no ECO yet
    * - S1
      - The load stream has no defined start index, so a second scene, or a
        reload after a reset, could land at the wrong nodes.
      - high
      - The LOAD_START register with a start index and a restart toggle.
      - ``+test=load``
-     - not run yet
+     - passes at ce92a66
    * - S2
      - The top's IR run has no stated load for the partitions, so it could
        pass with the partitions drawing nothing.
@@ -182,7 +182,7 @@ filled in as they land.
        its own signed-off power, 2 mW per SRAM included, at its M6 landing
        points, and a failure where a figure is missing.
      - the top's IR run, at a later stage (not built yet)
-     - not run yet
+     - not built yet: the top has no IR run yet
    * - S3
      - A ray that returns to its root from a child exactly on its fetch limit
        could be suspended there, and its resume would then climb out of its
@@ -191,7 +191,7 @@ filled in as they land.
      - The finish at (root, from-child) comes before the limit check, and a
        dispatch that starts in that state finishes without a fetch.
      - ``+test=rules``, ``+test=limit``
-     - not run yet
+     - passes at ce92a66
 
 Two points were weighed and left as they are. The cell ceilings stay at twice
 each level's estimate, and the total of all levels is held to 110,000 by the
