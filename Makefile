@@ -36,7 +36,7 @@ include $(wildcard flow/*.mk)
 # level's synthesized netlist or on the placed slice, which the layout flow
 # names in placed_def_rtu_slice
 signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-quick/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-quick/$*
 
 signoff-early-%: synth-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/signoff-early/$*
@@ -50,11 +50,22 @@ signoff-early-placed-rtu_slice:
 # node slice through global placement with its netlist proved against the RTL.
 # Every step runs, and any failure fails the whole.
 ci_steps := $(addprefix signoff-quick-,$(LEVELS)) place-ci-rtu_slice equiv-placed-rtu_slice \
-  signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top check-floorplan
+  signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top check-floorplan \
+  check-floorplan-test model-selftest
 
 ci:
-	@failed=""; \
-	for step in $(ci_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+	@failed=""; passes=0; misses=0; \
+	for step in $(ci_steps); do \
+	  if $(MAKE) --no-print-directory $$step; then passes=$$((passes + 1)); \
+	  else misses=$$((misses + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
+	echo "$$passes passed, $$misses failed"; test $$misses -eq 0
 
 .PHONY: ci
+
+# Reference model's own rule checks
+model-selftest:
+	python3 -m model.selftest
+
+.PHONY: model-selftest
