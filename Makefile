@@ -31,6 +31,7 @@ all: synth
 
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
+include scripts/owncheck.mk
 
 # Sign-off runs while working: the quick groups, and the constraints on each
 # level's synthesized netlist or on the placed slice, which the layout flow

@@ -1,0 +1,324 @@
+=======================
+Molfetta-RTU own checks
+=======================
+
+Sign-off judges timing, layout, equivalence and the testbench, but a few of
+the specification's targets are left to us: the scan chains, the outputs after
+a reset from an unknown state, the SLVT share, the hold buffer area, the
+utilization, the total cell count, the clock slew and timing across the
+hierarchy. The scripts in ``scripts/`` measure these on the layout flow's
+databases of every level and print one result line each. A check that can't
+read its inputs fails, as does one that finds nothing to measure.
+
+Every check reads one stage of the flow, given by ``OWNCHECK_STAGE``. The
+default is ``3_place``, the placed databases. Once the flow has written the
+final databases, ``OWNCHECK_STAGE=6_final`` reads those, with the flow's
+``6_final.spef`` (or a corner's own ``6_final_slow.spef`` and
+``6_final_fast.spef`` where they exist). The tools that run the scripts are
+named in ``tools/owncheck.mk``.
+
+
+Checks and limits
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - What is measured
+     - Limit
+   * - ``scan_shift``
+     - Every chain of every level, shifted through in simulation
+     - Each chain gives back its pattern after exactly as many cycles as it
+       has scan flops, with the polarity its flops and inverters give
+   * - ``reset_four_state``
+     - Control outputs of ``rtu_top`` after the minimum resets from all X,
+       on the RTL, the synthesized netlists and the stage's netlists
+     - None unknown in the 64 core cycles after both resets end
+   * - ``slvt_share``
+     - SLVT cells among the logic cells of each level
+     - 25% at most (specification)
+   * - ``hold_buffer_area``
+     - Area of the buffers that hold repair inserted, against the logic
+       cell area of each level
+     - Under 10% (specification)
+   * - ``utilization``
+     - Outline utilization by the synthesized netlist, and utilization at the
+       stage
+     - Within 1 point of the plan's 52% (slice) and 50% (scheduler)
+   * - ``total_cells``
+     - Logic cells of all levels, each partition counted once per copy
+     - About 110,000 (specification), read as 99,000 to 121,000
+   * - ``clock_path_slew``
+     - Slew at every pin of every clock tree, each level, corner and mode
+     - 80 ps (specification), and a level without a built tree fails
+   * - ``flat_timing``
+     - Setup and hold of the whole hierarchy, flat, each corner and mode
+     - No negative slack
+
+
+How to run
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Runs
+   * - ``make owncheck``
+     - every check below, and fails if any of them fails
+   * - ``make owncheck-scan-shift``
+     - ``scan_shift`` on each level
+   * - ``make owncheck-reset``
+     - ``reset_four_state`` on the RTL, the synthesized netlists (``make
+       synth`` first) and the stage's netlists
+   * - ``make owncheck-slvt``, ``owncheck-hold-buffers``,
+       ``owncheck-utilization``, ``owncheck-total-cells``
+     - the cell census of each level's database at the stage and after
+       synthesis, then the check
+   * - ``make owncheck-clock-slew``
+     - ``clock_path_slew``, 12 sessions (three levels, two corners, two modes)
+   * - ``make owncheck-flat-timing``
+     - ``flat_timing``, 4 sessions (two corners, two modes)
+   * - ``make owncheck-selftest``
+     - every script on its bad input in ``tests/owncheck``, and passes only
+       when each fails with its expected message
+
+Results and logs go to ``build/owncheck/STAGE``. Each check prints a line per
+level or session and a closing line, for example::
+
+    slvt_share: PASS worst 10.2% SLVT (rtu_sched), limit 25%
+
+
+Scan shift
+==========
+
+The script first traces each chain through the netlist, from ``scan_in[k]``
+to ``scan_out[k]``, through buffers and inverters and into the partitions'
+own netlists. It counts the scan flops and inversions on the way, and fails
+on a chain that breaks, forks or loops, on a scan flop that no chain holds,
+and on a register without scan. At the top the chains run as follows, so the
+top's check reads the partitions' netlists too.
+
+======  =====================  ===============
+Chain   Scan flops             Clock
+======  =====================  ===============
+0       the top's own          axi_clk
+1       the top's own          core_clk
+2 to 5  u_slice0 to u_slice3   core_clk
+6, 7    u_sched                core_clk
+======  =====================  ===============
+
+The level is then simulated in four states with scan_en high, both clocks at
+100 MHz in phase and every other input low. A random pattern of the longest
+chain's length plus 160 bits goes into every chain at once. Each output must
+give back its own pattern after exactly as many cycles as the chain has scan
+flops. ASAP7's scan flop has only QN, so every flop inverts and a chain of odd
+length comes out inverted. The script also tries every other delay and
+polarity, so a chain that is too short or too long is reported with the
+length it showed.
+
+The kit ships cell models for RVT only. The script writes run-time copies for
+LVT and SLVT under the other names, and gives the registers a 50 ps output
+delay, because in a zero-delay run data can overtake a clock that passes more
+gates (a clock gate, or the tree after routing) and a flop is then skipped.
+
+
+Four-state reset
+================
+
+``scripts/reset_x_bench.sv`` drives ``rtu_top`` with core_clk at 1.176 ns and
+axi_clk rising on every second core_clk edge. Every register starts unknown.
+core_rst_n is held low for 16 core cycles and axi_rst_n for 4 axi cycles, the
+specification's minimum lengths, both from time zero. Valid and ready inputs
+are unknown while their domain is in reset and low after it, data inputs stay
+unknown throughout, and scan_en is low. The design's own assertions are off
+until both resets end, because from all X they fire on the first edge.
+
+The control outputs watched are ``ray_ready``, ``done_valid``, ``load_ready``,
+``link0_valid`` to ``link3_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid`` and
+``s_axi_rresp``. Data outputs are left out, since they count only with their
+valid. ``scan_out`` is left out because it shows the last flop of a chain,
+which may be a data register without a reset.
+
+
+Cell census
+===========
+
+``scripts/cell_census.tcl`` counts each level's database once, and the four
+cell checks read its figures. Logic cells are all cells but taps, fillers,
+decaps, SRAMs and partitions. The threshold voltage is read from the cell
+name (``_SL``, ``_L``, ``_R``). Hold buffers are known by the name hold repair
+gives them, ``holdN`` (see ``tools/owncheck.mk``). The same naming holds in
+placement, after the clock tree and after global routing.
+
+Utilization counts logic cells, taps and macros over the core area, as the
+plan does. The outline figure puts the synthesized netlist's cells and macros
+(the census of ``1_synth``) into the stage's core, which is what set the
+outline. The specification gives no utilization for the top, whose outline
+follows from its partitions, channels and keep-out. Its figure is printed and
+marked not judged.
+
+The total counts the top's own cells and, for each partition, its cells times
+the number of its instances at the top. The requirements ask for about
+110,000 placed cells, and we read "about" as within 10%.
+
+
+Clock slew
+==========
+
+``scripts/clock_slew.tcl`` reads one level at one corner and mode: the
+database, the kit's Liberty for the corner (SS or FF, all three threshold
+voltages), the SRAM's typical view and, at the top, the partitions' views. It
+sets every clock propagated and walks each clock from its port through
+buffers, inverters, clock gates and any other gate, to the clock pins of
+registers, SRAMs and partitions. The slew at every pin on the way, the worse
+of rise and fall, must be 80 ps or less.
+
+A level has a built tree only if every clock sink hangs from a buffer or an
+inverter. Where a sink hangs straight from a clock port or a clock gate, the
+check fails with "no clock tree", whatever the slews. Before routing the
+parasitics are estimated from placement, and at a routed stage the flow's SPEF
+is required. The flow writes one SPEF, so both corners read the same parasitics
+unless a corner's own file exists.
+
+
+Flat timing
+===========
+
+``scripts/flat_timing.tcl`` links the top's netlist with both partitions'
+netlists and reads the top's SPEF, then each partition's SPEF under each of
+its instance paths (four for the slice). It times the top's constraints in
+the mode with propagated clocks, one corner a session, and reports the worst
+setup and hold slack with their paths. The top's constraints see each
+partition as a block, so the script applies the slice's derate on the
+SRAM's typical view (10%) itself.
+
+The check fails when any netlist or SPEF is missing. ``OWNCHECK_FLAT_TRIAL=1``
+times the netlists without parasitics to try the run before routing, and its
+result is still a failure.
+
+
+Bad inputs
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Input
+     - Fault
+     - Expected message
+   * - ``scan_chain_se_low.v``
+     - a four-flop chain whose third flop has SE tied low
+     - ``never comes out intact``
+   * - ``reset_x_ready_unreset.sv``
+     - ``ray_ready`` from a register without a reset
+     - ``ray_ready unknown from cycle 0``
+   * - ``small_block.def``
+     - three of five cells SLVT, a large hold buffer, a nearly empty core,
+       no clock tree
+     - ``FAIL 60.0% SLVT``, ``FAIL 23.06% of cell area``, ``FAIL outline
+       3.5%``, ``FAIL 5 cells``, ``FAIL no clock tree``
+   * - ``small_tree.def``, ``small_tree.sdc``
+     - a one-buffer tree whose leaf net is loaded with 30 fF
+     - ``FAIL worst`` (230.5 ps)
+   * - ``flat_top.v``, ``flat_part.v`` and their SPEF
+     - a path from the top into a partition against a 40 ps clock
+     - ``FAIL setup``
+
+
+Latest figures
+==============
+
+The placed databases (``3_place``) of every level give the figures below.
+The clock slew and flat timing checks fail there by design, because no level
+has a clock tree or parasitics at that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure at ``3_place``
+     - Result
+   * - ``scan_shift``
+     - 8 chains at the top with 14,220 scan flops, the longest 4,092; the
+       slice's chain 883, the scheduler's 4,091 and 4,092
+     - pass
+   * - ``reset_four_state``
+     - all 896 samples of the 14 control outputs known, on the RTL, the
+       synthesized netlists and the placed netlists
+     - pass
+   * - ``slvt_share``
+     - slice 0.1%, scheduler 10.2%, top 1.6%
+     - pass
+   * - ``hold_buffer_area``
+     - slice 0.05% (3 buffers), scheduler and top none
+     - pass
+   * - ``utilization``
+     - outline: slice 51.9% (plan 52%), scheduler 50.0% (plan 50%); placed:
+       54.4%, 60.9% and the top 63.4% (not judged)
+     - pass
+   * - ``total_cells``
+     - 96,669 (top 14,333, scheduler 67,556, four slices of 3,695), 12.1%
+       under 110,000
+     - fail
+   * - ``clock_path_slew``
+     - no clock tree at any level (every sink hangs from a port or a clock
+       gate)
+     - fail
+   * - ``flat_timing``
+     - no parasitics before routing
+     - fail
+
+After the clock tree (``4_cts``, parasitics estimated from placement) every
+level has a tree, and the clock slew check passes in all 12 runs: slice
+69.4 ps, scheduler 71.2 ps and top 79.4 ps at the slow corner, the last at
+the input of an axi_clk tree buffer, 0.6 ps inside the limit.
+
+The first routed partitions (``6_final``, slice and scheduler only, since the
+top is not routed yet) give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure at ``6_final``
+     - Result
+   * - ``scan_shift``
+     - the same chains and lengths as placed
+     - pass
+   * - ``slvt_share``
+     - slice 0.0% (1 of 4,562 cells), scheduler 6.7% (4,807 of 71,249)
+     - pass
+   * - ``hold_buffer_area``
+     - slice 10.32% (797 buffers, 67.6 of 655.4 um²), scheduler 1.87%
+       (2,342 buffers)
+     - fail (slice)
+   * - ``utilization``
+     - slice 55.1%, scheduler 63.7%; outlines as placed
+     - pass
+   * - ``clock_path_slew``
+     - slice 61.0 ps (slow) and 31.1 ps (fast), scheduler 77.7 ps and
+       59.4 ps, in both modes
+     - pass
+
+About 490 of the slice's 797 hold buffers lead to SRAM inputs, about 160 to
+flops (D, SI and SE) and the rest into logic. The miss is the layout's, and it
+stands until the slice's hold repair is reworked.
+
+
+Not covered
+===========
+
+* The clock slew and flat timing checks read the flow's single SPEF at both
+  corners. Sign-off extracts each corner with its own RC.
+* Figures that rest on the SRAM's timing use its typical view with a 10%
+  derate and are estimates.
+* The reset check covers both resets together from time zero. Each reset alone
+  and resets in mid-traffic are the testbench's runs.

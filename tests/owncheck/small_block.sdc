@@ -1,0 +1,2 @@
+# Clock of the small block
+create_clock -name clk -period 1000 [get_ports clk]
