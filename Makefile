@@ -52,7 +52,7 @@ signoff-early-placed-rtu_slice:
 # Every step runs, and any failure fails the whole.
 ci_steps := $(addprefix signoff-quick-,$(LEVELS)) place-ci-rtu_slice equiv-placed-rtu_slice \
   signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top check-floorplan \
-  check-floorplan-test model-selftest
+  check-floorplan-test model-selftest owncheck-selftest
 
 ci:
 	@failed=""; passes=0; misses=0; \
