@@ -77,7 +77,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=axi_phase +axi_phase=1"
+      "+test=axi_phase +axi_phase=1",
+      "+test=latency",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

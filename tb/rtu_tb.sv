@@ -279,6 +279,16 @@ module rtu_tb;
   int feed_next = 0;
   int tag_limit = RAYS;
   int done_stall_percent = 0;
+  bit done_hold = 1'b0;
+
+  // Link transfers in order, while logging is on
+  bit link_logging = 1'b0;
+  int link_log_tag [$];
+  longint link_log_cycle [$];
+
+  // Scan shift: port activity is not defined, and taken load beats are only counted
+  bit scan_window = 1'b0;
+  int scan_beats_taken = 0;
 
   // Offered dispatch
   bit present_valid = 1'b0;
@@ -744,41 +754,57 @@ module rtu_tb;
                                 READY_AFTER_RESET));
           core_in_reset = 1'b0;
         end
-      end else begin
+      end else if (!scan_window) begin
         assert (!$isunknown({ray_ready, load_ready, done_valid, link_valid}))
           else bench_error("core handshake output unknown");
       end
 
-      // Completion held steady until taken
-      if (prev_done_valid && !prev_done_ready) begin
-        assert (done_valid === 1'b1 && done_data === prev_done_data)
-          else bench_error("done_valid or done_data changed before done_ready");
-      end
-      prev_done_valid = (done_valid === 1'b1);
-      prev_done_ready = done_ready;
-      prev_done_data = done_data;
-
-      if (ray_valid && ray_ready === 1'b1) begin
-        on_dispatch(ray_data, present_row, present_fresh, present_checked);
-        ray_taken++;
-      end
-      for (int k = 0; k < SLICES; k++) begin
-        if (link_valid[k] === 1'b1) begin
-          on_link(k, link_data[k]);
+      if (scan_window) begin
+        prev_done_valid = 1'b0;
+        if (load_valid && load_ready === 1'b1) begin
+          scan_beats_taken++;
         end
-      end
-      if (done_valid === 1'b1 && done_ready) begin
-        on_done(done_data);
-      end
-      if (load_valid && load_ready === 1'b1) begin
-        if (first_beat_cycle == 0) begin
-          first_beat_cycle = cycle;
-        end
-        on_load_beat(load_data);
-        load_taken++;
+      end else begin
+        port_transfers();
       end
     end
   end
+
+  // Transfers seen on a core edge outside reset and scan shift
+  function automatic void port_transfers();
+    // Completion held steady until taken
+    if (prev_done_valid && !prev_done_ready) begin
+      assert (done_valid === 1'b1 && done_data === prev_done_data)
+        else bench_error("done_valid or done_data changed before done_ready");
+    end
+    prev_done_valid = (done_valid === 1'b1);
+    prev_done_ready = done_ready;
+    prev_done_data = done_data;
+
+    if (ray_valid && ray_ready === 1'b1) begin
+      on_dispatch(ray_data, present_row, present_fresh, present_checked);
+      ray_taken++;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (link_valid[k] === 1'b1) begin
+        if (link_logging) begin
+          link_log_tag.push_back(int'(link_data[k][LINK_TAG_LSB +: TAG_W]));
+          link_log_cycle.push_back(cycle);
+        end
+        on_link(k, link_data[k]);
+      end
+    end
+    if (done_valid === 1'b1 && done_ready) begin
+      on_done(done_data);
+    end
+    if (load_valid && load_ready === 1'b1) begin
+      if (first_beat_cycle == 0) begin
+        first_beat_cycle = cycle;
+      end
+      on_load_beat(load_data);
+      load_taken++;
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // Drivers, on the core falling edge
@@ -845,7 +871,8 @@ module rtu_tb;
     end
     ray_valid = present_valid;
     ray_data = present_word;
-    done_ready = (done_stall_percent == 0) || ($urandom_range(99) >= done_stall_percent);
+    done_ready = !done_hold
+                 && ((done_stall_percent == 0) || ($urandom_range(99) >= done_stall_percent));
   end
 
   // ------------------------------------------------------------------
@@ -2062,6 +2089,535 @@ module rtu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Directed scene of the latency and stress runs. Rays have signs 0 and every
+  // split is on x, so an even node is the near child of its parent. By n mod 8,
+  // nodes 0 and 5 sit in slice 0, 1 and 4 in slice 1, 2 and 7 in slice 2, and
+  // 3 and 6 in slice 3.
+
+  localparam int SCENE_NODES = 256;
+  localparam int CHAIN_BASE = 64;
+  localparam int CHAIN_LENGTH = 24;
+  localparam int TWIN_LOW = 300;
+  localparam int TWIN_HIGH = TWIN_LOW + 1024;
+  localparam int DONE_QUEUE_ENTRIES = 8;
+  localparam int HELD_RAYS = 40;
+
+  // An interior root in slice k whose lane answers hit, and its near child in
+  // slice k. The far child is one above the near one.
+  function automatic int hit_node(input int slice);
+    return 8 + slice;
+  endfunction
+
+  function automatic int near_node(input int slice);
+    case (slice)
+      0: return 24;
+      1: return 28;
+      2: return 26;
+      default: return 30;
+    endcase
+  endfunction
+
+  // A climb in slice k: the ray starts at the far child of climb_parent, which
+  // it reaches again by a parent fetch, and goes on to that node's sibling.
+  function automatic int climb_parent(input int slice);
+    case (slice)
+      0: return 48;
+      1: return 52;
+      2: return 50;
+      default: return 54;
+    endcase
+  endfunction
+
+  function automatic int climb_start(input int slice);
+    case (slice)
+      0: return 21;
+      1: return 17;
+      2: return 23;
+      default: return 19;
+    endcase
+  endfunction
+
+  function automatic int climb_root(input int slice);
+    return 56 + slice;
+  endfunction
+
+  // Odd nodes of slice k, each the far child of the one before, under root 0
+  function automatic int chain_step(input int slice, input int step);
+    case (slice)
+      0: return CHAIN_BASE + 5 + 8 * step;
+      1: return CHAIN_BASE + 1 + 8 * step;
+      2: return CHAIN_BASE + 7 + 8 * step;
+      default: return CHAIN_BASE + 3 + 8 * step;
+    endcase
+  endfunction
+
+  // Rays of table row 0 get a hit on the interior roots, every other answer is a miss
+  task automatic build_directed_scene();
+    int a;
+    int c;
+    int p;
+    int x;
+    int n;
+    clear_case();
+    for (int i = 0; i < SCENE_NODES; i++) begin
+      case_nodes[i] = make_node(0, 0, 0, 1'b1, 0, 0, 255, i);
+    end
+    for (int k = 0; k < 4; k++) begin
+      a = hit_node(k);
+      c = near_node(k);
+      case_nodes[a] = make_node(0, 0, c, 1'b0, 0, 0, 255, a);
+      case_nodes[c] = make_node(a, c + 1, 0, 1'b1, 0, 0, 255, c);
+      case_nodes[c + 1] = make_node(a, c, 0, 1'b1, 0, 0, 255, c + 1);
+      case_hits[0][a] = 1'b1;
+
+      p = climb_parent(k);
+      x = climb_start(k);
+      case_nodes[p] = make_node(climb_root(k), p + 1, x - 1, 1'b0, 0, 0, 255, p);
+      case_nodes[p + 1] = make_node(climb_root(k), p, 0, 1'b1, 0, 0, 255, p + 1);
+      case_nodes[x - 1] = make_node(p, x, 0, 1'b1, 0, 0, 255, x - 1);
+      case_nodes[x] = make_node(p, x - 1, 0, 1'b1, 0, 0, 255, x);
+
+      for (int step = 0; step < CHAIN_LENGTH; step++) begin
+        n = chain_step(k, step);
+        case_nodes[n] = make_node(step == 0 ? 0 : chain_step(k, step - 1), 0, 0, 1'b1, 0, 0,
+                                  255, n);
+      end
+    end
+    case_node_count = SCENE_NODES;
+    case_ray_count = 0;
+    load_case_scene();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Loop latencies on an idle unit
+  //
+  // A fetch passes the issue register (edge 0), the channel register (1), the
+  // request register (2), the SRAM address (3), the read-data register (4) and
+  // the link register (5), and the lane takes the node at edge 6. The hit
+  // register samples the answer LANE_LATENCY edges after that transfer, the
+  // ray table applies the staged move at the next edge, and the ray issues one
+  // edge later. So on a hit, and on a miss that moves to the sibling, the next
+  // link transfer of the ray follows 6 + 2 + 6 = 14 cycles after the last one.
+  // A miss that climbs issues a parent fetch in that place instead, and the
+  // parent loop takes 7 cycles from issue to issue, so 6 + 2 + 7 + 6 = 21.
+  // A ray that completes on the answer is sent at the edge after the update,
+  // which is cycle 0 of the completion credit loop, and is taken at the done
+  // port two edges later: 6 + 1 + 1 + 2 = 10 cycles after its last link.
+  // No cycle figure is given for the dispatch queue, so the dispatch to the
+  // first link transfer is only held equal over every slice and tag.
+
+  localparam int ISSUE_TO_LINK = 6;
+  localparam int PARENT_LOOP = 7;
+  localparam int BOX_LOOP = LANE_LATENCY + 2 + ISSUE_TO_LINK;
+  localparam int CLIMB_LOOP = LANE_LATENCY + 2 + PARENT_LOOP + ISSUE_TO_LINK;
+  localparam int ANSWER_TO_DONE = LANE_LATENCY + 4;
+
+  // Figures as measured on the first ray of each kind
+  int dispatch_figure = -1;
+  longint box_figure = -1;
+  longint climb_figure = -1;
+  longint done_figure = -1;
+
+  // One ray alone; gives its dispatch, link transfer and completion cycles
+  task automatic time_ray(input logic [RAY_W-1:0] word, input int row, input int links,
+                          input string what, output longint dispatched, output longint at [0:3],
+                          output longint completed);
+    int tag;
+    int count;
+    tag = int'(ray_tag(word));
+    link_log_tag.delete();
+    link_log_cycle.delete();
+    link_logging = 1'b1;
+    push_job(word, row, tag, 1'b1, 1'b0, 1'b0, -1);
+    wait_idle(500, what);
+    link_logging = 1'b0;
+    count = 0;
+    for (int i = 0; i < link_log_tag.size(); i++) begin
+      if (link_log_tag[i] == tag && count < 4) begin
+        at[count] = link_log_cycle[i];
+        count++;
+      end
+    end
+    if (count != links || link_log_tag.size() != links) begin
+      bench_error($sformatf("%s: %0d link transfers, %0d of them for tag %0d, expected %0d", what,
+                            link_log_tag.size(), count, tag, links));
+    end
+    dispatched = sh_start_cycle[tag];
+    completed = sh_start_cycle[tag] + done_latency[tag];
+  endtask
+
+  task automatic expect_latency(input string what, input longint measured, input int expected);
+    if (measured != longint'(expected)) begin
+      bench_error($sformatf("%s takes %0d cycles, expected %0d", what, measured, expected));
+    end
+  endtask
+
+  task automatic run_latency();
+    int tag;
+    longint dispatched;
+    longint at [0:3];
+    longint completed;
+    string what;
+
+    power_up();
+    build_directed_scene();
+    clear_counters();
+
+    for (int k = 0; k < 4; k++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        tag = pass == 0 ? k : RAYS - 1 - k;
+
+        // Hit on the root, near child missed, far child missed, finished at the root
+        what = $sformatf("slice %0d tag %0d box loop", k, tag);
+        time_ray(make_ray(tag, 0, 0, hit_node(k), hit_node(k), int'(ARRIVE_PARENT), 255, 0, 0),
+                 0, 3, what, dispatched, at, completed);
+        if (dispatch_figure < 0) begin
+          dispatch_figure = int'(at[0] - dispatched);
+          box_figure = at[1] - at[0];
+          done_figure = completed - at[2];
+        end
+        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, dispatch_figure);
+        expect_latency({what, ": link to link on a hit"}, at[1] - at[0], BOX_LOOP);
+        expect_latency({what, ": link to link on a miss to the sibling"}, at[2] - at[1], BOX_LOOP);
+        expect_latency({what, ": last link to completion"}, completed - at[2], ANSWER_TO_DONE);
+
+        // Miss, parent fetch in slice k, sibling missed, finished at the root
+        what = $sformatf("slice %0d tag %0d climb", k, tag);
+        time_ray(make_ray(tag, 0, 0, climb_root(k), climb_start(k), int'(ARRIVE_SIBLING), 255, 0,
+                          0), -1, 2, what, dispatched, at, completed);
+        if (climb_figure < 0) begin
+          climb_figure = at[1] - at[0];
+        end
+        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, dispatch_figure);
+        expect_latency({what, ": link to link through a parent fetch"}, at[1] - at[0],
+                       CLIMB_LOOP);
+        expect_latency({what, ": last link to completion"}, completed - at[1], ANSWER_TO_DONE);
+      end
+    end
+    check_counters("latency");
+    $display("FIGURE dispatch_to_link_cycles %0d", dispatch_figure);
+    $display("FIGURE box_loop_cycles %0d", box_figure);
+    $display("FIGURE climb_loop_cycles %0d", climb_figure);
+    $display("FIGURE answer_to_done_cycles %0d", done_figure);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stress: arrival codes, completion back-pressure, stray hits, parent
+  // bursts under a load stream, bank twins and scan shift
+
+  function automatic logic [HIT_W-1:0] stray_hit(input int tag, input int serial);
+    logic [HIT_W-1:0] word;
+    word = '0;
+    word[HIT_TAG_LSB +: TAG_W] = TAG_W'(tag);
+    word[HIT_SERIAL_LSB +: SERIAL_W] = SERIAL_W'(serial);
+    word[HIT_HIT_BIT] = 1'b1;
+    word[HIT_TERMINATE_BIT] = 1'b1;
+    return word;
+  endfunction
+
+  // Codes 0 to 2 run and code 3 is dropped, for every tag
+  task automatic stress_arrival_codes();
+    logic [RAY_W-1:0] word;
+    int k;
+    int spent;
+    int runs [0:TAGS-1];
+    for (int tag = 0; tag < RAYS; tag++) begin
+      runs[tag] = done_count[tag];
+    end
+    for (int code = 0; code < 4; code++) begin
+      for (int tag = 0; tag < RAYS; tag++) begin
+        k = tag % 4;
+        spent = (37 * tag + 11 * code) % 1024;
+        case (code)
+          0: word = make_ray(tag, k, 0, near_node(k), near_node(k), 0, 255, 0, spent);
+          1: word = make_ray(tag, k, 0, near_node(k) + 1, near_node(k) + 1, 1, 255, 0, spent);
+          2: begin
+            if (tag % 2 == 0) begin
+              word = make_ray(tag, k, 0, 0, chain_step(k, 1), 2, 255, 0, spent);
+            end else begin
+              word = make_ray(tag, k, 0, climb_root(k), climb_root(k), 2, 255, 0, spent);
+            end
+          end
+          default: word = make_ray(tag, k, 0, near_node(k), near_node(k), 3, 255, 0, spent);
+        endcase
+        push_job(word, -1, tag, 1'b1, 1'b0, 1'b0, -1);
+      end
+      wait_idle(3000, $sformatf("arrival code %0d", code));
+    end
+    for (int tag = 0; tag < RAYS; tag++) begin
+      if (done_count[tag] != runs[tag] + 3) begin
+        bench_error($sformatf("tag %0d completed %0d of its 3 runnable dispatches", tag,
+                              done_count[tag] - runs[tag]));
+      end
+    end
+    if (drops_expected != RAYS) begin
+      bench_error($sformatf("%0d dispatches predicted dropped, expected %0d", drops_expected, RAYS));
+    end
+    check_counters("every arrival code");
+  endtask
+
+  // With done_ready low the queue fills and the other completed rays stay in flight
+  task automatic stress_done_backpressure();
+    logic [31:0] data;
+    int runs [0:TAGS-1];
+    int k;
+    for (int tag = 0; tag < RAYS; tag++) begin
+      runs[tag] = done_count[tag];
+    end
+    done_hold = 1'b1;
+    for (int tag = 0; tag < HELD_RAYS; tag++) begin
+      k = tag % 4;
+      if (tag % 3 == 0) begin
+        push_job(make_ray(tag, 0, 0, climb_root(k), climb_root(k), 2, 255, 0, tag), -1, tag, 1'b1,
+                 1'b0, 1'b0, -1);
+      end else begin
+        push_job(make_ray(tag, 0, 0, near_node(k), near_node(k), 0, 255, 0, tag), -1, tag, 1'b1,
+                 1'b0, 1'b0, -1);
+      end
+    end
+    wait_until_dispatched(400);
+    wait_cycles(150);
+    reg_read(REG_STATUS, data);
+    if (int'(data[7:0]) != HELD_RAYS - DONE_QUEUE_ENTRIES) begin
+      bench_error($sformatf("STATUS gives %0d rays in flight with %0d completed and done_ready low, expected %0d",
+                            data[7:0], HELD_RAYS, HELD_RAYS - DONE_QUEUE_ENTRIES));
+    end
+    done_hold = 1'b0;
+    wait_idle(2000, "completion back-pressure");
+    for (int tag = 0; tag < HELD_RAYS; tag++) begin
+      if (done_count[tag] != runs[tag] + 1) begin
+        bench_error($sformatf("tag %0d completed %0d times after the back-pressure", tag,
+                              done_count[tag] - runs[tag]));
+      end
+    end
+    check_counters("completion back-pressure");
+  endtask
+
+  // A stray hit with the serial of a parent fetch, while that fetch is out.
+  // The link of the box fetch before it goes at edge L, its answer is sampled
+  // at L + 6, the parent fetch issues at L + 8 and its links return to the ray
+  // table at L + 14 (see the loop latencies). The strays are sampled at L + 9
+  // to L + 11, on the two lanes that this ray's box fetches do not use.
+  task automatic stress_parent_strays();
+    int k;
+    int spent;
+    int seen;
+    int waited;
+    logic [3:0] lanes;
+    for (int tag = 0; tag < RAYS; tag++) begin
+      k = tag % 4;
+      spent = (29 * tag + 5) % 1024;
+      lanes = 4'((1 << (k ^ 2)) | (1 << (k ^ 3)));
+      seen = link_count[tag];
+      push_job(make_ray(tag, 0, 0, climb_root(k), climb_start(k), int'(ARRIVE_SIBLING), 255, 0,
+                        spent), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+      waited = 0;
+      while (link_count[tag] == seen && waited < 100) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_cycles(7);
+      for (int i = 0; i < 4; i++) begin
+        lane_inject_data[i] = stray_hit(tag, spent + 1);
+      end
+      lane_inject = lanes;
+      wait_cycles(3);
+      lane_inject = '0;
+      hit_drops_expected += 6;
+      wait_idle(300, $sformatf("tag %0d with stray hits in its parent fetch", tag));
+    end
+    check_counters("stray hits in parent fetches");
+  endtask
+
+  // A stray hit with the serial of a box fetch that waits in the box queue for
+  // a link credit, while the slice's lane holds all 12 entries
+  task automatic stress_box_strays();
+    int k;
+    int node;
+    int tag;
+    int waited;
+    int lane_list [0:2];
+    int lane_count;
+    logic [3:0] lanes;
+    for (int round = 0; round < RAYS / 8; round++) begin
+      k = round % 4;
+      node = near_node(k);
+      lane_hold[k] = 1'b1;
+      for (int i = 0; i < LINK_CREDITS; i++) begin
+        tag = (8 * round + 8 + i) % RAYS;
+        push_job(make_ray(tag, 0, 0, node, node, 0, 255, 0, 0), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+      end
+      waited = 0;
+      while (lane_occupancy[k] < LINK_CREDITS && waited < 300) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (lane_occupancy[k] != LINK_CREDITS) begin
+        bench_error($sformatf("lane %0d holds %0d entries, not %0d", k, lane_occupancy[k],
+                              LINK_CREDITS));
+      end
+      for (int i = 0; i < 8; i++) begin
+        tag = 8 * round + i;
+        push_job(make_ray(tag, 0, 0, node, node, 0, 255, 0, (13 * tag + round) % 1024), -1, tag,
+                 1'b1, 1'b0, 1'b0, -1);
+      end
+      wait_until_dispatched(100);
+      wait_cycles(20);
+
+      lane_count = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != k) begin
+          lane_list[lane_count] = lane;
+          lane_count++;
+        end
+      end
+      for (int i = 0; i < 8; i += 3) begin
+        lanes = '0;
+        for (int j = 0; j < 3 && i + j < 8; j++) begin
+          tag = 8 * round + i + j;
+          lane_inject_data[lane_list[j]] = stray_hit(tag, int'(sh_serial[tag]));
+          lanes[lane_list[j]] = 1'b1;
+          hit_drops_expected++;
+        end
+        lane_inject = lanes;
+        @(negedge core_clk);
+        lane_inject = '0;
+      end
+      wait_cycles(10);
+      lane_hold[k] = 1'b0;
+      wait_idle(2000, $sformatf("stray hits on queued box fetches, round %0d", round));
+    end
+    check_counters("stray hits on queued box fetches");
+  endtask
+
+  // The load stream rewrites the scene, unchanged, until told to stop
+  bit stream_on = 1'b0;
+  bit stream_busy = 1'b0;
+  int stream_passes = 0;
+
+  task automatic rewrite_stream();
+    stream_busy = 1'b1;
+    while (stream_on) begin
+      load_restart(0);
+      for (int i = 0; i < SCENE_NODES && stream_on; i++) begin
+        load_node(case_nodes[i]);
+      end
+      stream_passes++;
+    end
+    stream_busy = 1'b0;
+  endtask
+
+  // Sixteen rays climb a chain of parent fetches in each slice, more than the
+  // two parent credits carry, while high beats take the SRAM ports
+  task automatic stress_parent_bursts();
+    int k;
+    int depth;
+    stream_on = 1'b1;
+    fork
+      rewrite_stream();
+    join_none
+    wait_cycles(60);
+    for (int tag = 0; tag < RAYS; tag++) begin
+      k = tag % 4;
+      depth = CHAIN_LENGTH - 1 - (tag / 4) % 8;
+      push_job(make_ray(tag, 0, 0, 0, chain_step(k, depth), int'(ARRIVE_CHILD), 255, 0, tag), -1,
+               tag, 1'b1, 1'b0, 1'b0, -1);
+    end
+    wait_idle(8000, "parent bursts under a load stream");
+    stream_on = 1'b0;
+    while (stream_busy) begin
+      @(negedge core_clk);
+    end
+    $display("stress: parent bursts ran beside %0d passes of the load stream", stream_passes);
+    if (stream_passes < 1) begin
+      bench_error("the load stream did not finish a pass during the parent bursts");
+    end
+    check_counters("parent bursts under a load stream");
+  endtask
+
+  // Nodes n and n + 1024 share a slice and an SRAM word in the two banks
+  task automatic stress_bank_twins();
+    load_restart(TWIN_LOW);
+    load_pattern(21, 8);
+    load_restart(TWIN_HIGH);
+    load_pattern(22, 8);
+    read_back(TWIN_LOW, 8, "bank 0 twins");
+    read_back(TWIN_HIGH, 8, "bank 1 twins");
+    load_restart(TWIN_LOW);
+    load_pattern(23, 8);
+    read_back(TWIN_HIGH, 8, "bank 1 twins after a bank 0 write");
+    read_back(TWIN_LOW, 8, "bank 0 twins rewritten");
+    load_restart(TWIN_HIGH);
+    load_pattern(24, 8);
+    read_back(TWIN_LOW, 8, "bank 0 twins after a bank 1 write");
+    read_back(TWIN_HIGH, 8, "bank 1 twins rewritten");
+    check_counters("bank twins");
+  endtask
+
+  // Load beats offered during scan shift must leave the SRAMs as they were.
+  // Everything else may be disturbed, so both resets follow before the read-back.
+  task automatic stress_scan_load();
+    logic [NODE_BITS-1:0] word;
+    int first;
+    int seen;
+    int waited;
+    for (int pass = 0; pass < 2; pass++) begin
+      first = pass == 0 ? TWIN_LOW : TWIN_HIGH;
+      load_restart(first);
+      scan_beats_taken = 0;
+      scan_window = 1'b1;
+      scan_en = 1'b1;
+      wait_cycles(2);
+      for (int i = 0; i < 16; i++) begin
+        word = pattern_node(31 + pass, first + i / 2);
+        load_data = (i % 2 == 0) ? word[127:0] : word[255:128];
+        load_valid = 1'b1;
+        seen = scan_beats_taken;
+        waited = 0;
+        do begin
+          @(negedge core_clk);
+          waited++;
+        end while (scan_beats_taken == seen && waited < 20);
+        load_valid = 1'b0;
+      end
+      wait_cycles(10);
+      scan_en = 1'b0;
+      wait_cycles(2);
+      $display("stress: %0d of 16 load beats taken during scan shift at node %0d",
+               scan_beats_taken, first);
+
+      core_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      scan_window = 1'b0;
+      wait_cycles(2 * AXI_RESET_CYCLES);
+      axi_rst_n = 1'b1;
+      wait_cycles(CORE_RESET_CYCLES - 2 * AXI_RESET_CYCLES);
+      core_rst_n = 1'b1;
+      control_value = '0;
+      load_start_value = '0;
+      load_position = 0;
+      load_half = 1'b0;
+      wait_cycles(READY_AFTER_RESET + 2);
+    end
+    read_back(TWIN_LOW, 8, "bank 0 twins after scan shift");
+    read_back(TWIN_HIGH, 8, "bank 1 twins after scan shift");
+    check_counters("after scan shift");
+  endtask
+
+  task automatic run_stress();
+    power_up();
+    build_directed_scene();
+    clear_counters();
+    stress_arrival_codes();
+    stress_done_backpressure();
+    stress_parent_strays();
+    stress_box_strays();
+    stress_parent_bursts();
+    stress_bank_twins();
+    stress_scan_load();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection, watchdog and verdict
 
   always @(posedge core_clk) begin
@@ -2096,6 +2652,8 @@ module rtu_tb;
       "axi_reset": run_axi_reset();
       "both_resets": run_both_resets();
       "axi_phase": run_axi_phase();
+      "latency": run_latency();
+      "stress": run_stress();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(1000, "end of run");

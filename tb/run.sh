@@ -7,13 +7,14 @@ usage() {
   echo "  --with     run each through HOOK instead of the Verilator build, called"
   echo "             from the project root as: HOOK tb/files.f rtu_tb PLUSARGS..."
   echo "             (tools/README.rst names the hook of the project's simulator)"
+  echo "  TB_BUILD   environment variable naming the build folder (default build/tb)"
 }
 
 set -u
 cd "$(dirname "$0")/.."
 
 PERIOD_NS=1.176
-BUILD=build/tb
+BUILD=${TB_BUILD:-build/tb}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT_CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -27,7 +28,9 @@ RUNS='+test=workload
 +test=core_reset
 +test=axi_reset
 +test=both_resets +verilator+rand+reset+2 +verilator+seed+7
-+test=axi_phase +axi_phase=1'
++test=axi_phase +axi_phase=1
++test=latency
++test=stress'
 
 hook=""
 only=""
