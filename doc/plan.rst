@@ -331,12 +331,16 @@ as above, and the node goes to the south band's link register (edge 5) and out
 to the lane. The lane answers after its own latency (6 cycles in the
 testbench), the hit-order return passes the top's hit register, and the
 scheduler applies the staged move in the next update and issues one cycle
-later. That is about 15 cycles in all with the testbench's lane.
+later. With the testbench's 6-cycle lane that is 14 cycles from issue to
+issue: the link register at edge 5, the lane's answer at edge 11, the hit
+register at edge 12, the ray table update at edge 13 and the next issue at
+edge 14. A box fetch that misses and sends the ray up through one parent fetch
+takes 21 cycles to the next box fetch (14 and then 7).
 
 Throughput follows from the loops. With ``R`` rays in flight and a mean of
 ``T`` cycles from one fetch of a ray to its next, the unit makes ``R / T``
 fetches per cycle. The goal of ``2.5 × R / 64`` fetches per cycle therefore
-means ``T`` of at most 25.6 cycles at any ``R``. Box fetches take about 15 and
+means ``T`` of at most 25.6 cycles at any ``R``. Box fetches take 14 and
 parent fetches 7 without contention, which leaves roughly 10 cycles on average
 for waiting at the pickers, the queues and between a completion and the next
 dispatch.
