@@ -2556,8 +2556,9 @@ module rtu_tb;
 
   // Load beats offered during scan shift must leave the SRAMs as they were.
   // Everything else may be disturbed, so both resets follow before the read-back.
-  // In a netlist with stitched chains the ports carry shifted data meanwhile,
-  // so the lanes take no link transfer while the window is open.
+  // In a netlist with stitched chains the ports and the channels between the
+  // levels carry shifted data meanwhile, so the lanes take no link transfer and
+  // the assertions rest until the resets have cleared the state.
   task automatic stress_scan_load();
     logic [NODE_BITS-1:0] word;
     int first;
@@ -2567,6 +2568,7 @@ module rtu_tb;
       first = pass == 0 ? TWIN_LOW : TWIN_HIGH;
       load_restart(first);
       scan_beats_taken = 0;
+      $assertoff;
       scan_window = 1'b1;
       scan_en = 1'b1;
       wait_cycles(2);
@@ -2600,6 +2602,7 @@ module rtu_tb;
       load_position = 0;
       load_half = 1'b0;
       wait_cycles(READY_AFTER_RESET + 2);
+      $asserton;
     end
     read_back(TWIN_LOW, 8, "bank 0 twins after scan shift");
     read_back(TWIN_HIGH, 8, "bank 1 twins after scan shift");
