@@ -1,4 +1,4 @@
-# Physical flow through placement for the partitions and the top
+# Physical flow of the partitions and the top, from floorplan to GDS
 #
 # Each level runs in build/flow/LEVEL. A stage reruns when the hash of its
 # inputs changes: its stamp file is rewritten only then, and the stage's done
@@ -41,6 +41,15 @@ FLOW_FLOORPLAN_rtu_top := flow/scripts/top_outline.tcl flow/scripts/top_floorpla
   $(foreach level,$(FLOW_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(level).lef \
     $(FLOW_WORK)/$(level)/views/$(level)_slow.lib $(FLOW_WORK)/$(level)/views/$(level)_fast.lib)
 FLOW_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
+FLOW_PLACE_SCRIPTS_rtu_top := flow/scripts/top_global_place.tcl flow/scripts/port_buffers.tcl
+FLOW_CTS_SCRIPTS := flow/scripts/cts_repair.tcl flow/scripts/repair_options.tcl
+
+FLOW_GRT_SCRIPTS_rtu_slice := flow/scripts/repair_options.tcl
+FLOW_GRT_SCRIPTS_rtu_sched := flow/scripts/repair_options.tcl
+FLOW_GRT_SCRIPTS_rtu_top := flow/scripts/top_route_layers.tcl flow/scripts/repair_options.tcl
+
+# The top's GDS takes in the partitions' own
+FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_results,$(level))/6_final.gds)
 
 FLOW_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
 FLOW_GLOBAL_STAGES := 3_3_place_gp
@@ -81,7 +90,7 @@ $(FLOW_WORK)/$(1)/floorplan.done: $(FLOW_WORK)/$(1)/floorplan.sha
 
 # Global placement with the chains stitched
 $(FLOW_WORK)/$(1)/global.sha: $(FLOW_WORK)/$(1)/floorplan.sha flow/$(1)/config.mk \
-    $(FLOW_PLACE_SCRIPTS) tools/flow.mk FORCE
+    $(FLOW_PLACE_SCRIPTS) $(FLOW_PLACE_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/global.done: $(FLOW_WORK)/$(1)/global.sha $(FLOW_WORK)/$(1)/floorplan.done
@@ -114,25 +123,72 @@ $(FLOW_WORK)/$(1)/checks.done: $(FLOW_WORK)/$(1)/global.done flow/scripts/ci_che
 	  RUN_LOG_NAME_STEM=ci_checks FLOW_STAGE=3_3_place_gp)
 	touch $$@
 
-# Views for the parent, a session for each corner
-$(FLOW_WORK)/$(1)/views.done: $(FLOW_WORK)/$(1)/place.done flow/scripts/write_views.tcl \
+# Clock tree, then repair against the port budgets measured on it
+$(FLOW_WORK)/$(1)/cts.sha: $(FLOW_WORK)/$(1)/place.sha flow/$(1)/config.mk $(FLOW_CTS_SCRIPTS) tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/cts.done: $(FLOW_WORK)/$(1)/cts.sha $(FLOW_WORK)/$(1)/place.done
+	$(call pnr_make,$(1),do-4_1_cts do-4_cts)
+	$(call stage_defs,$(1),4_cts)
+	touch $$@
+
+# Global routing with repair
+$(FLOW_WORK)/$(1)/grt.sha: $(FLOW_WORK)/$(1)/cts.sha flow/$(1)/config.mk $(FLOW_GRT_SCRIPTS_$(1)) tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/grt.done: $(FLOW_WORK)/$(1)/grt.sha $(FLOW_WORK)/$(1)/cts.done
+	$(call pnr_make,$(1),do-5_1_grt)
+	$(call stage_defs,$(1),5_1_grt)
+	touch $$@
+
+# Detailed routing and fill cells
+$(FLOW_WORK)/$(1)/route.sha: $(FLOW_WORK)/$(1)/grt.sha flow/$(1)/config.mk tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/route.done: $(FLOW_WORK)/$(1)/route.sha $(FLOW_WORK)/$(1)/grt.done
+	$(call pnr_make,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_defs,$(1),5_route)
+	touch $$@
+
+# Final database, DEF, netlist and GDS
+$(FLOW_WORK)/$(1)/final.done: $(FLOW_WORK)/$(1)/route.done $(FLOW_GDS_$(1))
+	$(call pnr_make,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	touch $$@
+
+# Routed timing at every corner in each mode, from extracted parasitics
+$(FLOW_WORK)/$(1)/route_timing.done: $(FLOW_WORK)/$(1)/final.done flow/scripts/place_timing.tcl \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	$(foreach mode,func shift,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_timing.tcl \
+	  RUN_LOG_NAME_STEM=route_timing_$(mode) FLOW_STAGE=6_final FLOW_MODE=$(mode) \
+	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc)
+	)
+	touch $$@
+
+# Views of the routed partition for the parent, a session for each corner
+$(FLOW_WORK)/$(1)/views.done: $(FLOW_WORK)/$(1)/final.done flow/scripts/write_views.tcl \
     build/$(1)/synth/$(1)_view.sdc
 	mkdir -p $(FLOW_WORK)/$(1)/views
-	$(foreach corner,slow fast,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+	$(foreach corner,slow typical fast,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) FLOW_CORNER=$(corner) FLOW_VIEWS=$(PROJECT_DIR)/$(FLOW_WORK)/$(1)/views \
 	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(1)_view.sdc)
 	)
 	touch $$@
 
-$(FLOW_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1)_slow.lib $(FLOW_WORK)/$(1)/views/$(1)_fast.lib: \
-    $(FLOW_WORK)/$(1)/views.done
+$(FLOW_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1)_slow.lib $(FLOW_WORK)/$(1)/views/$(1)_typical.lib \
+    $(FLOW_WORK)/$(1)/views/$(1)_fast.lib: $(FLOW_WORK)/$(1)/views.done
 
-.PHONY: floorplan-$(1) global-$(1) place-$(1) timing-$(1) place-checks-$(1) views-$(1)
+.PHONY: floorplan-$(1) global-$(1) place-$(1) timing-$(1) place-checks-$(1) cts-$(1) grt-$(1) route-$(1) \
+  final-$(1) route-timing-$(1) views-$(1)
 floorplan-$(1): $(FLOW_WORK)/$(1)/floorplan.done
 global-$(1): $(FLOW_WORK)/$(1)/global.done
 place-$(1): $(FLOW_WORK)/$(1)/place.done
 timing-$(1): $(FLOW_WORK)/$(1)/timing.done
 place-checks-$(1): $(FLOW_WORK)/$(1)/checks.done
+cts-$(1): $(FLOW_WORK)/$(1)/cts.done
+grt-$(1): $(FLOW_WORK)/$(1)/grt.done
+route-$(1): $(FLOW_WORK)/$(1)/route.done
+final-$(1): $(FLOW_WORK)/$(1)/final.done
+route-timing-$(1): $(FLOW_WORK)/$(1)/route_timing.done
 views-$(1): $(FLOW_WORK)/$(1)/views.done
 endef
 
@@ -187,3 +243,47 @@ doc/images/%_place.png: $(FLOW_WORK)/%/place.done flow/scripts/save_image.tcl
 
 .PHONY: place-images
 place-images: $(FLOW_IMAGES)
+
+# Bump sites of the top as sign-off's supply feed points, a file that the
+# top's sign-off configuration includes
+signoff/rtu_top.bumps.toml: $(FLOW_WORK)/rtu_top/final.done flow/scripts/bump_sources.tcl
+	$(call pnr_make,rtu_top,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
+	  FLOW_BUMPS=$(PROJECT_DIR)/$@)
+
+.PHONY: bumps-rtu_top
+bumps-rtu_top: signoff/rtu_top.bumps.toml
+
+# Feed points of each partition where the top's via stacks land, a file that
+# its sign-off configuration includes. The top's M9 straps of each net are
+# 10 um apart (flow/scripts/pdn_top.tcl); a partition is fed at every other
+# stack, 20 um apart, which the plan allows at most.
+FLOW_LANDING_PITCH := 20
+$(foreach level,$(FLOW_PARTITIONS),$(eval signoff/$(level).landings.toml: $(FLOW_WORK)/$(level)/final.done \
+  flow/scripts/landing_sources.tcl ; \
+  $(call pnr_make,$(level),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/landing_sources.tcl RUN_LOG_NAME_STEM=landings \
+    LANDING_PITCH=$(FLOW_LANDING_PITCH) FLOW_LANDINGS=$(PROJECT_DIR)/signoff/$(level).landings.toml)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval landings-$(level): signoff/$(level).landings.toml))
+.PHONY: $(addprefix landings-,$(FLOW_PARTITIONS))
+
+# Routed pictures, signal wires shown
+doc/images/%_route.png: $(FLOW_WORK)/%/final.done flow/scripts/save_image.tcl
+	mkdir -p $(@D)
+	$(call pnr_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=route_image \
+	  FLOW_STAGE=6_final FLOW_IMAGE=$(PROJECT_DIR)/$@ FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH_$*),$(OPENROAD))
+
+.PHONY: route-images
+route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
+
+# Whole sign-off of every level from its final layout, partitions first: the
+# top's run needs theirs to have passed on the same GDS. One run at a time.
+SIGNOFF_THREADS ?= 4
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(FLOW_WORK)/$(level)/final.done \
+  $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
+  signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(level)))
+
+signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(FLOW_WORK)/rtu_top/final.done signoff/rtu_top.bumps.toml
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rtu_top
+
+.PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))
+signoff: signoff-rtu_top

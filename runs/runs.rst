@@ -1,10 +1,13 @@
-Placement runs
-==============
+Runs
+====
 
-Figures at the slow corner with ideal clocks. WNS and TNS are setup slack in
-the mode named, from that mode's own SDC; hold is at the fast corner and means
-little before the clock tree. Overflow is the global placer's final figure.
-No run here reaches routing, so there is no DRC count yet.
+WNS and TNS are setup slack at the slow corner in the mode named, from that
+mode's own SDC, and hold is the worst hold slack at the fast corner. Up to
+``3_place`` clocks are ideal, hold means little and overflow is the global
+placer's final figure. From ``6_final`` on the figures are sign-off's, with
+propagated clocks and extracted wires; overflow is then global routing's, in
+tracks over the adjusted capacity, and DRC counts the router's and the deck's
+violations.
 
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 Run      Level      Stage       Mode  WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Cell area (um²)  Cells   Record
@@ -19,9 +22,12 @@ sched-2  rtu_sched  3_place     func  69.0      0.0         17.7       0.0990   
 top-4    rtu_top    3_place     func  45.4      0.0         0.2        0.0980    n/a  2,120.6          14,230  rtu_top_place.rst
 slice-3  rtu_slice  3_place     func  251.7     0.0         -5.0       0.0998    n/a  636.8            3,757   rtu_slice_place.rst
 top-5    rtu_top    3_place     func  53.4      0.0         0.6        0.0997    n/a  2,144.3          14,333  rtu_top_place.rst
+slice-4  rtu_slice  6_final     func  204.3     0.0         11.4       0          0    655.4            4,562   rtu_slice_route.rst
+slice-5  rtu_slice  6_final     func  229.7     0.0         4.2        0          0    631.9            4,338   rtu_slice_route.rst
+sched-4  rtu_sched  6_final     func  50.8      0.0         5.0        209        0    9,700.1          70,386  rtu_sched_route.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were
 not kept from those runs. Cell counts leave out taps; the top's count leaves
-out the partitions.
+out the partitions. Placed cell areas count the taps, sign-off's do not.
 

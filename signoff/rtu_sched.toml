@@ -1,5 +1,6 @@
 # Ray scheduler partition
-include = "signoff/rtu_sched.limits.toml"
+# Fed where the top's via stacks land (make landings-rtu_sched)
+include = ["signoff/rtu_sched.limits.toml", "signoff/rtu_sched.landings.toml"]
 design = "designs/rtu_sched.json"
 
 [files]

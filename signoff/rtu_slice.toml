@@ -1,5 +1,6 @@
 # Node slice partition
-include = "signoff/rtu_slice.limits.toml"
+# Fed where the top's via stacks land (make landings-rtu_slice)
+include = ["signoff/rtu_slice.limits.toml", "signoff/rtu_slice.landings.toml"]
 design = "designs/rtu_slice.json"
 
 [files]

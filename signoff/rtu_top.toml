@@ -1,5 +1,6 @@
 # Ray traversal unit, top level with its hardened partitions
-include = "signoff/rtu_top.limits.toml"
+# The bump feed is generated from the routed top (make bumps-rtu_top)
+include = ["signoff/rtu_top.limits.toml", "signoff/rtu_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -65,3 +66,9 @@ name = ["load_*", "s_axi_*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# The AXI registers answer OKAY or SLVERR only, never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10), so bit 0 of BRESP and RRESP is tied low"

@@ -31,3 +31,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_sched_func.sdc
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
 export SCAN_BAND_ROWS = 10
+
+# Clock tree. The SDC is read again once the tree is built, so that the port
+# budgets count from the registers' mean arrival, and timing is repaired then.
+export FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_sched_flow.sdc
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps over the 5 ps uncertainty: 5 ps for the ECO
+# revision's uncertainty and about 5 ps that flat timing reads worse than the
+# block alone
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_options.tcl
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -42,3 +42,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_slice_func.sdc
 export SCAN_CHAINS = core_clk scan_in scan_out
 export SCAN_BAND_ROWS = 10
+
+# Clock tree. The SDC is read again once the tree is built, so that the port
+# budgets count from the registers' mean arrival, and timing is repaired then.
+export FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_slice_flow.sdc
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps over the 5 ps uncertainty: 5 ps for the ECO
+# revision's uncertainty and about 5 ps that flat timing reads worse than the
+# block alone
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_options.tcl
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -42,8 +42,31 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
+export FLOW_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_top_func.sdc
 export SCAN_CHAINS = axi_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
 export SCAN_BAND_ROWS = 10
+
+# Clock tree. The tree is balanced to the partitions' own latencies, which
+# their views give as clock tree paths. The SDC is read again once the tree
+# is built, so that the port budgets count from the registers' mean arrival.
+export FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_top_flow.sdc
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps over the 5 ps uncertainty: 5 ps for the ECO
+# revision's uncertainty and about 5 ps that flat timing reads worse than the
+# views
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_layers.tcl
+
+# Flip-chip bumps, given to sign-off as its supply feed points
+export BUMP_PITCH = 30
+export BUMP_PAD = 16
+
+# GDS, with the partitions' own
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice/results/asap7/rtu_slice/base/6_final.gds \
+  $(PROJECT_DIR)/build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.gds

@@ -1,9 +1,10 @@
-# Placed timing in one mode at the slow corner, worst paths and cell counts
+# Timing of a placed or routed level in one mode, worst paths and cell counts
 #
 # The flow places and repairs with scan_en free; here each mode is timed as
 # sign-off times it, from the level's own SDC for that mode (FLOW_MODE).
-# Clocks are still ideal. The derates and the uncertainty come from the SDC,
-# and the scan flops and clock gates are in the netlist.
+# Before the tree (FLOW_STAGE 3_place) clocks are ideal and wires estimated;
+# on the final database clocks are propagated and wires extracted. The
+# derates and the uncertainty come from the SDC.
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -11,25 +12,38 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "3_place"}]
+set routed [expr {$stage ne "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built $routed
 read_sdc $::env(FLOW_MODE_SDC)
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  # The kit has one set of extraction rules, read at each corner
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set mode $::env(FLOW_MODE)
+set prefix [expr {$routed ? "route" : "place"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/place_timing_$mode.rpt w]
-set summary [open $::env(REPORTS_DIR)/place_summary_$mode.txt w]
+set report [open $::env(REPORTS_DIR)/${prefix}_timing_$mode.rpt w]
+set summary [open $::env(REPORTS_DIR)/${prefix}_summary_$mode.txt w]
 
 # Cells by kind and threshold voltage, without taps and fill
-set count [dict create cells 0 flops 0 clock_gates 0 buffers 0 macros 0 SLVT 0 LVT 0 RVT 0 barred 0]
+set count [dict create cells 0 flops 0 clock_gates 0 buffers 0 hold_buffers 0 macros 0 SLVT 0 LVT 0 RVT 0 barred 0]
 set cell_area 0.0
 set macro_area 0.0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -39,11 +53,19 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+  if {[string match TAPCELL* $name]} {
     continue
   }
   dict incr count cells
+  # Hold repair names its buffers hold<N>
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict incr count hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+  }
   foreach {pattern kind} {SDF* flops DFF* flops ICG* clock_gates BUF* buffers} {
     if {[string match $pattern $name]} {
       dict incr count $kind
@@ -76,13 +98,14 @@ puts $summary "level $::env(DESIGN_NAME)"
 puts $summary "mode $mode"
 puts $summary [format "die_um %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-foreach key {cells flops clock_gates buffers macros barred} {
+foreach key {cells flops clock_gates buffers hold_buffers macros barred} {
   puts $summary "$key [dict get $count $key]"
 }
 foreach vt {SLVT LVT RVT} {
   puts $summary [format "%s_pct %.1f" $vt [expr {100.0 * [dict get $count $vt] / max(1, [dict get $count cells])}]]
 }
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "hold_buffer_area_pct %.1f" [expr {100.0 * $hold_area / $cell_area}]]
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary "setup_failing_endpoints $failing"
@@ -106,7 +129,7 @@ proc path_cells {path_end} {
   return $cells
 }
 
-puts $report "Placed timing of $::env(DESIGN_NAME), $mode mode, slow corner, ideal clocks"
+puts $report "Timing of $::env(DESIGN_NAME) at $stage, $mode mode, slow corner, [expr {$routed ? "propagated clocks, extracted wires" : "ideal clocks"}]"
 puts $report [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints; hold at the fast corner %.1f ps" \
   $setup_wns $setup_tns $failing $hold_wns]
 puts $report ""
@@ -155,4 +178,9 @@ if {[dict exists $loop_edges $::env(DESIGN_NAME)]} {
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
-  -digits 1 >> $::env(REPORTS_DIR)/place_timing_$mode.rpt
+  -digits 1 >> $::env(REPORTS_DIR)/${prefix}_timing_$mode.rpt
+if {$routed} {
+  report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} \
+    -digits 1 >> $::env(REPORTS_DIR)/${prefix}_timing_$mode.rpt
+  report_clock_skew >> $::env(REPORTS_DIR)/${prefix}_timing_$mode.rpt
+}

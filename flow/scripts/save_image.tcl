@@ -1,4 +1,5 @@
-# Picture of a placed level: cells, macros, blockages and pins, no wires
+# Picture of a level from its DEF: cells, macros, blockages, pins and any
+# signal wires, without supplies and physical cells
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {

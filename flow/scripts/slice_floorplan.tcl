@@ -76,8 +76,11 @@ pin_group $::env(PIN_EDGE_LINKS) $high_west $high_east $high_bits
 pin_group $::env(PIN_EDGE_LINKS) $high_east $core_ux [concat $tag_bits link_valid link_credit]
 
 # The east edge faces the scheduler: returns and requests at the top, then
-# clock, reset and scan, then the load stream and the counter pulses
-set pitch [expr {4 * 0.048}]
+# clock, reset and scan, then the load stream and the counter pulses. The
+# pins take every eighth M4 track, most of the edge. In the top, u_slice0 and
+# u_slice2 face each other across one 9.6 um channel with these pins, and on
+# every fourth track the channel overflowed beside them in global routing.
+set pitch [expr {8 * 0.048}]
 stack_groups $::env(PIN_EDGE_SCHEDULER) [expr {$core_uy - 1.0}] $pitch 1.0 {
   {ret_valid ret_data*}
   {req_valid req_data* box_credit parent_credit}

@@ -1,9 +1,12 @@
 # Top floorplan: partitions on their grid, the PLL keep-out and the pins
 #
-# The slices are mirrored so that their request and return pins face the
-# scheduler: u_slice1 and u_slice0 in R0 have them on their east edges,
-# u_slice3 and u_slice2 in MY on their west edges. Links leave every slice on
-# its south edge.
+# The slices are turned so that their request and return pins face the
+# scheduler or its pins: u_slice1 in R0 and u_slice3 in MY have them on the
+# edges beside the scheduler. In the south row u_slice0 in R0 sends them up
+# the channel east of it, and u_slice2, also in R0, up the gap between it and
+# the PLL keep-out, under the scheduler's pins for slice 2. Mirrored, u_slice2
+# shared the channel with u_slice0, and global routing overflowed there.
+# Links leave every slice on its south edge.
 
 source [file dirname [info script]]/pin_groups.tcl
 
@@ -38,7 +41,7 @@ place_partition u_slice1 $west_x $north_y R0
 place_partition u_sched [expr {$middle_x + $middle_width - $sched_width}] $north_y R0
 place_partition u_slice3 $east_x $north_y MY
 place_partition u_slice0 $west_x $south_y R0
-place_partition u_slice2 $middle_x $south_y MY
+place_partition u_slice2 $middle_x $south_y R0
 
 # PLL keep-out: no cells, and no wires on M1 to M7. M8 and M9 pass over it.
 lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
@@ -81,13 +84,20 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Host side on the west edge: dispatch, completion and load from the top
-# down, then resets and scan
+# down, then the AXI reset and scan
 stack_groups $::env(PIN_EDGE_HOST) [expr {$north_y + 100.0}] $pitch 2.0 {
   {ray_*}
   {done_*}
   {load_*}
-  {core_rst_n axi_rst_n scan_en scan_in* scan_out*}
+  {axi_rst_n scan_en scan_in* scan_out*}
 }
+
+# core_rst_n gates every ready and valid output in the same cycle, and the
+# link valids on the south edge are the farthest of them. Beside u_slice0 it
+# is some 110 um nearer to them than at the foot of the stack above, which
+# left link3_valid 28 ps short after the clock tree.
+set reset_y [expr {$south_y + 50.0}]
+pin_group $::env(PIN_EDGE_HOST) [expr {$reset_y - 1.0}] [expr {$reset_y + 1.0}] core_rst_n
 
 # AXI4-Lite on the north edge above the AXI registers
 set axi_ports [ports_matching s_axi_*]
