@@ -9,31 +9,37 @@ hardened partitions, four node slices (`rtu_slice`, each with four
 `fakeram_256x128`) and one ray scheduler (`rtu_sched`), and keeps 64 rays in
 flight.
 
-![Placed top level](doc/images/rtu_top_place.png)
+![Routed top level](doc/images/rtu_top_route.png)
 
-The placed top level: the scheduler in the middle of the north row, the four
+The routed top level: the scheduler in the middle of the north row, the four
 slices around it and the PLL keep-out in the southeast corner.
 
 ## Targets and results
 
-Figures from commit ce92a66 (testbench and synthesis) and ddf47e1
-(placement). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-35 ps uncertainty, scan flops and clock gates in, and ideal clocks, because no
-level has a clock tree yet. Records are in `runs/`.
+Figures from the whole sign-off runs of the routed levels at commit c9dd8a3
+(`runs/rtu_slice_route.rst`, `runs/rtu_sched_route.rst`,
+`runs/rtu_top_route.rst`) and from the testbench at commit 0af5a6b. Timing
+is sign-off's, at SS (0.63 V, 100 C) and FF with 5% OCV, extracted
+parasitics and propagated clocks. The SRAMs have a typical view only, so
+figures on their paths are estimates.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| core_clk | 850 MHz (1.176 ns) | placed WNS: slice +251.7 ps, scheduler +69.0 ps, top +53.4 ps | met at placement; not signed off |
-| Placed WNS at every level | -59 ps or better | all positive | met |
-| Parent-fetch loop | 8 cycles or less | 7 cycles, every edge closes in one cycle at placement | met |
+| core_clk, setup | 850 MHz (1.176 ns), WNS 0 or better | slice +229.7 ps, scheduler +50.8 ps; top: every slack item passes (36 of 36) | met at every level |
+| Hold, base revision | 5 ps uncertainty, 0 or better | slice +4.2 ps, scheduler +5.0 ps; top passes | met |
+| Parent-fetch loop | 8 cycles or less | 7 cycles (`+test=latency`: 14 box to box, 21 through a parent fetch) | met |
 | Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | met |
 | RAYS | 48 to 96 | 64 | set |
-| Cells, all levels placed | about 110,000 | 97,028 (4 x 3,757 + 67,667 + 14,333) | see `doc/plan.rst`, Sizing |
-| Scheduler synthesized cells | 66,000 (1.5 x 44,000) | 53,780 | met |
-| SLVT | 25% of cells at most | 0.1% slice, 7.5% scheduler, 1.6% top (placed) | met at placement |
+| Cells, all levels routed | about 110,000 | 104,042 (4 x 4,338 + 70,386 + 16,304) | own check passes |
+| Clock-path slew | 80 ps at every tree pin | slice 60.4 ps, top 65.0 ps, scheduler 80.7 ps at one pin | missed by 0.7 ps |
+| Data transition | 150 ps (110 ps on crossing and port nets) | electrical passes on both partitions | met; top misses port buffers |
+| SLVT | 25% of cells at most | 5.7% at most | met |
+| Hold buffers | under 10% of cell area per level | slice 6.67%, scheduler 1.18%, top 3.02% | met |
+| Static IR drop | 1% per partition, 2% at the top | 0.19% slice, 0.23% scheduler; top 2.45% (VDD) | top missed |
+| DRC, LVS, routing | clean | clean on both partitions; top LVS and routing clean | top DRC pending |
+| Flat timing of the hierarchy | met at every corner | setup -453.9 ps, hold -441.3 ps at port paths | open, cause not settled |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | met |
-| Hold, transition, IR drop, DRC, LVS | as in the specification | not measured | open |
-| Sign-off | SIGNOFF PASS at every level | not run whole yet | open |
+| Sign-off | SIGNOFF PASS at every level | partitions fail only a stress-run gate simulation since mended; top open | not signed off |
 
 ## What is closed and open
 
@@ -42,15 +48,17 @@ level has a clock tree yet. Records are in `runs/`.
 | Specification, interfaces, integration notes, review table (`doc/`) | written |
 | Reference model and test cases (`model/`, `tests/cases/`) | written, self-test passes |
 | RTL of every level at full size | written; RAYS set to 64 |
-| Testbench, ten runs | all pass in Verilator and in the simulator |
-| Coverage and mutants | coverage passes; mutants run in CI |
-| Constraints per level and mode | written; early sign-off passes on slice and scheduler |
-| Placement of every level | done, WNS positive at SS |
-| Clock trees, routing, GDS, whole sign-off | not done |
-| Project's own checks (scan shift, four-state reset, SLVT, hold buffers, cells, clock slew, flat timing) | not written yet |
+| Testbench, twelve runs | all pass in Verilator and in the project's simulator |
+| Coverage and mutants | 100% of lines, 98.7% of branches; mutants caught 30/30, 30/30 and 28/30 |
+| Constraints per level and mode | written; sdc, constrained and exceptions pass at every level |
+| Placement, clock trees, routing, GDS of every level | done |
+| Whole sign-off of the partitions | every check passes but the stress run's gate simulation, mended since and passing alone |
+| Whole sign-off of the top | open: IR drop, port buffers, gate simulation, DRC (see `signoff/pending`) |
+| Project's own checks (`doc/owncheck.rst`) | written; clock slew and flat timing miss |
+| RTL freeze | not declared |
 | Hold-and-slew ECO, hand-off | not started |
 
-Every miss stands in `signoff/pending` with its reason. The design is not
+Every miss stands in `signoff/pending` with its figure. The design is not
 signed off.
 
 ## Test command
@@ -60,7 +68,8 @@ signed off.
 It runs the quick sign-off groups (lock, design, bench, mutants) on every
 level, the layout flow of the node slice through global placement with its
 checks, the equivalence of that netlist with the RTL, the early constraint
-checks on every level and the floorplan check with its failing example.
+checks on every level, the floorplan check and the own checks on their
+failing examples, and the model's self-test.
 `.ci/run` calls it. The testbench alone runs with `tb/run.sh`, and
 `python3 -m model.selftest` checks the reference model.
 
