@@ -94,7 +94,7 @@ filled in as they land.
        paths.
      - timing of the routed base at SS and FF with the ECO constraints,
        counting changes against 4% of each level's instances
-     - not run yet: no routed layout
+     - not run yet: the routed base has not been timed with the ECO constraints
    * - R8
      - With one pool of request credits, a lane that held back its credits for 30
        cycles let box fetches fill the slice's queue, and a parent fetch
@@ -148,7 +148,7 @@ filled in as they land.
      - Via stacks every 20 um or less, and each partition's IR run fed at
        those landing points.
      - slice IR run fed at the landing points
-     - not run yet: no routed layout
+     - routed partitions fed at the top's via-stack landing points every 20 um (c9dd8a3): 0.19% (slice), 0.23% (scheduler); the comparison with whole-pin feeding was not run
    * - R14
      - A 2-cycle lane model shortens both loops and passes a design that
        misses with the real lane, and a build at 32 rays scores 2.6 with 1.3
@@ -182,7 +182,7 @@ filled in as they land.
        its own signed-off power, 2 mW per SRAM included, at its M6 landing
        points, and a failure where a figure is missing.
      - the top's IR run, at a later stage (not built yet)
-     - not built yet: the top has no IR run yet
+     - top IR run at c9dd8a3 counts each partition at its own run's power: 2.45% on VDD, over its 2%
    * - S3
      - A ray that returns to its root from a child exactly on its fetch limit
        could be suspended there, and its resume would then climb out of its
