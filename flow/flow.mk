@@ -287,3 +287,4 @@ signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(FLOW_WORK)/rtu_top/f
 
 .PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))
 signoff: signoff-rtu_top
+	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final
