@@ -39,7 +39,7 @@ figures on their paths are estimates.
 | DRC, LVS, routing | clean | clean on both partitions; top LVS and routing clean | top DRC pending |
 | Flat timing of the hierarchy | met at every corner | setup -453.9 ps, hold -441.3 ps at port paths | open, cause not settled |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | met |
-| Sign-off | SIGNOFF PASS at every level | partitions fail only a stress-run gate simulation since mended; top open | not signed off |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice: SIGNOFF PASS (whole run at 74f36dc); scheduler passes every check, gate simulation in a run of its own after a testbench fix; top open | not signed off |
 
 ## What is closed and open
 
@@ -52,14 +52,14 @@ figures on their paths are estimates.
 | Coverage and mutants | 100% of lines, 98.7% of branches; mutants caught 30/30, 30/30 and 28/30 |
 | Constraints per level and mode | written; sdc, constrained and exceptions pass at every level |
 | Placement, clock trees, routing, GDS of every level | done |
-| Whole sign-off of the partitions | every check passes but the stress run's gate simulation, mended since and passing alone |
+| Whole sign-off of the partitions | rtu_slice SIGNOFF PASS at 74f36dc; rtu_sched passes every check, its gate simulation in a separate run after the testbench fix |
 | Whole sign-off of the top | open: IR drop, port buffers, gate simulation, DRC (see `signoff/pending`) |
 | Project's own checks (`doc/owncheck.rst`) | written; clock slew and flat timing miss |
 | RTL freeze | not declared |
 | Hold-and-slew ECO, hand-off | not started |
 
-Every miss stands in `signoff/pending` with its figure. The design is not
-signed off.
+Every miss stands in `signoff/pending` with its figure. The node slice is
+signed off; the design as a whole is not.
 
 ## Test command
 
