@@ -46,7 +46,8 @@ FLOW_CTS_SCRIPTS := flow/scripts/cts_repair.tcl flow/scripts/repair_options.tcl
 
 FLOW_GRT_SCRIPTS_rtu_slice := flow/scripts/repair_options.tcl
 FLOW_GRT_SCRIPTS_rtu_sched := flow/scripts/repair_options.tcl
-FLOW_GRT_SCRIPTS_rtu_top := flow/scripts/top_route_layers.tcl flow/scripts/repair_options.tcl
+FLOW_GRT_SCRIPTS_rtu_top := flow/scripts/top_route_layers.tcl flow/scripts/repair_options.tcl tools/estimate_rules.tcl
+FLOW_CTS_SCRIPTS_rtu_top := flow/scripts/top_cts_repair.tcl tools/estimate_rules.tcl
 
 # The top's GDS takes in the partitions' own
 FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_results,$(level))/6_final.gds)
@@ -124,7 +125,8 @@ $(FLOW_WORK)/$(1)/checks.done: $(FLOW_WORK)/$(1)/global.done flow/scripts/ci_che
 	touch $$@
 
 # Clock tree, then repair against the port budgets measured on it
-$(FLOW_WORK)/$(1)/cts.sha: $(FLOW_WORK)/$(1)/place.sha flow/$(1)/config.mk $(FLOW_CTS_SCRIPTS) tools/flow.mk FORCE
+$(FLOW_WORK)/$(1)/cts.sha: $(FLOW_WORK)/$(1)/place.sha flow/$(1)/config.mk $(FLOW_CTS_SCRIPTS) \
+    $(FLOW_CTS_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/cts.done: $(FLOW_WORK)/$(1)/cts.sha $(FLOW_WORK)/$(1)/place.done

@@ -62,10 +62,16 @@ loop edges that the scheduler holds close: 5-6 at 47.0 ps and 6-7 at 86.2 ps
 (flow's report).
 
 The whole run took 64 minutes with 4 cores beside other work, at most about
-6 GB for sign-off itself. Every check passes but ``gatesim``, in which
-``test=stress`` fails on the final netlist with 14 errors from cycle 6619,
+6 GB for sign-off itself. Every check passed but ``gatesim``, in which
+``test=stress`` failed on the final netlist with 14 errors from cycle 6619,
 all inside the test's scan-shift windows. There scan_en is high, the
 layout netlist shifts its stitched chains and the RTL top around it sees
 shifted data on the scheduler's outputs; the synthesized netlist has no
-chains. ``equiv`` and ``rtl`` prove the netlist equal with scan_en low. This
-is listed as pending for the testbench.
+chains, and ``equiv`` and ``rtl`` prove the netlist equal with scan_en low.
+
+Once the testbench let the lanes and assertions rest in that window, a
+second whole run on the same layout passed every check (27 passed, the rest
+not applicable)::
+
+    PASS  gatesim      24 of 24 items passed, 2678 s
+    SIGNOFF PASS

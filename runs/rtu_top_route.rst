@@ -73,7 +73,7 @@ core_rst_n to load_ready at +30.3 ps (routed, extracted).
 Hold buffers
 ------------
 
-The first routed top (top-9 with the stock repair) had 6,246 hold buffers,
+The first routed top (top-9, with the repair as it comes) had 6,246 hold buffers,
 19.4% of the cell area, against a target of 10%. Almost all stood on the
 paths from the partitions' outputs into the top's link and channel
 registers: 1,600 on u_slice2's link alone. Those paths need 10 to 40 ps,
@@ -99,12 +99,132 @@ Cell area (um²)                        2,736.9     2,275.8
 Supply feed
 -----------
 
-The top is fed at flip-chip bumps: 117 pads of 16 um on a 30 um grid, in
-columns on the M9 straps, VDD and VSS columns in turn, so each net has a bump
-every 60 um along a row and every 30 um down a column. Each bump is given to
-sign-off as points every 2 um along its own net's M9 strap under the pad
-(426 VDD and 497 VSS points), generated from the routed top
+The top is fed at flip-chip bumps: 16 um pads in rows 30 um apart and in
+columns on the M9 straps, VDD and VSS columns in turn at least 30 um apart.
+Each bump is given to sign-off as points every 2 um along its own net's M9
+strap under the pad, generated from the routed top
 (``make bumps-rtu_top``). The partitions are fed in their own runs where the
 top's via stacks land on their M6 straps, every 20 um for each net
 (``make landings-LEVEL``), so that their drop along M6 between stacks is
 counted as well.
+
+First whole sign-off (top-10)
+-----------------------------
+
+The top on the routed views passed 23 checks, with every slack item met
+(+59.7 ps setup at SS, +7.2 ps hold at FF, clock latency 520 ps, skew
+29.8 ps, registers at ports within 17.9 ps of the mean), LVS and routing,
+and 89.7 mW of power on the workload. It failed four::
+
+    fail drop/VDD: 2.4484 % (at most 2), 17.1 mV at u_slice0 (73.035, 66.076)
+    fail drop/VSS: 2.191 % (at most 2), 15.3 mV at u_slice3 (343.677, 178.636)
+    fail rule/M7.W.2: 404 of 'Max. horizontal width of M7 : 640nm' at (146.08, 231.54) ...
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: done_ready, load_valid
+    fail constant_output: 2 constant outputs not listed under [[allow]] ...: s_axi_bresp[0], s_axi_rresp[0]
+
+The AXI response bits are tied low by design (OKAY or SLVERR only) and now
+have an ``[[allow]]`` entry. The other three took changes to the layout.
+
+Fixes after top-10 (top-11 to top-13)
+-------------------------------------
+
+- M7.W.2. The via stacks from the M9 straps down to the M6 straps took the
+  whole crossing of the two, which left a pad 1.39 um across on M7, a
+  vertical layer limited to 0.64 um across. The stacks now have two columns
+  of cuts, which keeps the pad at 0.63 um.
+- Port buffers. Port buffering passes over an input whose only load is the
+  gate that holds it off in reset. A hook after global placement now buffers
+  every data input that has none (9 ports, the scan inputs among them).
+- Drop. With half the cuts in each stack, the M8 and M9 straps of each net
+  now stand 10 um apart rather than 20, so that the stacks and the mesh keep
+  their total. That did not win the drop back: on top-12 the drop came to
+  3.28% on VDD and 2.88% on VSS (``--only power,ir``), worse than top-10, the
+  worst points at the middle of u_slice2 and u_slice0.
+- scan_en. In top-11 the scan_en tree came out short, and hold repair padded
+  its 2,500 SE pins one by one (3,569 buffers, 13.5% of the cell area). Six
+  buffers behind the port's own now delay the whole tree, and the SE pins
+  need none.
+- Estimates. After global routing the platform's layer values put the top's
+  long clock branches about 40 ps later at FF than extraction, so repair
+  padded link and channel paths that extraction found met (an endpoint at
+  -21.2 ps by the estimate was +21.4 ps extracted, and +61.8 ps after the
+  padding). The top's repairs after the tree now estimate from the
+  extraction rules, as the tool's make include gives them.
+
+=====================================  ==========  ==========  ==========
+Routed top, flow's report              top-11      top-12      top-13
+=====================================  ==========  ==========  ==========
+Setup WNS, func (ps)                   +48.6       +60.0       +13.9
+Hold WNS (ps)                          -1.9        -1.6        +2.9
+Hold buffers                           4,280       2,890       1,031
+Hold buffer area                       13.5%       10.1%       3.8%
+Cells (top's own)                      19,941      18,322      16,001
+=====================================  ==========  ==========  ==========
+
+With straps every 10 um the bump columns fall 35 um apart: 99 bumps with 426
+VDD and 355 VSS points, against 117 bumps at 20 um straps.
+
+Whole sign-off of top-13
+------------------------
+
+With both partitions signed off (``SIGNOFF PASS``) on the GDS that the top
+merges, the top's run passed 26 checks, among them DRC (no M7.W.2 marker
+left), LVS, gate simulation (24 of 24 runs) and the levels check. It failed
+on three small items and the drop::
+
+    fail hold/func/FF: -0.000761 ns (at least 0), u_done_queue.g_entry[4].data[8]$_DFF_P_/QN to u_load.slice_load_data[22]$_DFF_P_/SI; 1 of 6095 endpoints miss
+    fail slew/func/SS: 1 pins over; worst rebuffer13007/A 0.1234 ns (at most 0.11)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: ray_valid
+    fail drop/VDD: 3.275 % (at most 2), 22.9 mV at u_slice2 (196.779, 66.076)
+
+=====================================  ==========  ==========
+Figure, sign-off                       top-10      top-13
+=====================================  ==========  ==========
+Setup slack, func, SS (ps)             +59.7       +51.8
+Setup slack, shift, SS (ps)            +2,275.4    +2,191.8
+Hold slack, FF (ps)                    +7.2        -0.8
+Clock latency, SS (ps)                 520.1       546.7
+Clock skew (ps)                        29.8        33.6
+Registers at ports, from mean (ps)     17.9        18.6
+Power, workload (mW)                   89.7        89.6
+IR drop, VDD / VSS                     2.45% /     3.28% /
+                                       2.19%       2.88%
+DRC markers (M7.W.2)                   404         0
+Placed cells (top's own)               16,304      16,001
+Cell area (um²)                        2,074.5     2,024.5
+Cells of all levels                    67,515      67,515
+=====================================  ==========  ==========
+
+The drop is the open item that needs more than a setting. sign-off reports
+each partition's supply at its middle, and the worst points are the middles
+of the south-row slices, so it is the path from the bumps through M9 and M8
+and the stacks down onto the partitions' M6 that limits. The stacks can have
+no more than two columns of cuts where they pass M7 (M7.W.2), and doubling
+the straps did not make up for that. M7 straps under the M9 straps would let
+the stacks from M7 up take full arrays, at some 11% of the M7 tracks over the
+partitions, and must stop short of the PLL keep-out; that was not tried.
+
+Next changes, tried on the flow alone
+-------------------------------------
+
+top-13's whole run meets three small misses that the flow
+does not foresee: one input (ray_valid) whose buffer repair took out again
+after global placement, one net over the 110 ps slew limit after detailed
+routing (rebuffer13007/A, 123.4 ps at SS), and one scan input 0.8 ps short
+of hold at FF. A trial of the top in a scratch work folder, not signed off,
+kept every port's buffer through the repairs (the tool's setting for it) and
+had repair aim 20% under the slew limits (``SLEW_MARGIN``):
+
+=====================================  ==========  ==========
+Routed top, flow's report              top-13      trial
+=====================================  ==========  ==========
+Setup WNS, func (ps)                   +13.9       +47.3
+Hold WNS, func (ps)                    +2.9        +0.7
+Hold buffer area                       3.8%        2.0%
+Inputs that meet logic unbuffered      1           0
+Slew over the limit at SS (pins)       1           0
+=====================================  ==========  ==========
+
+Hold at +0.7 ps leaves no room for the 3 to 4 ps by which sign-off has read
+hold below the flow's report, so the trial wants a larger hold margin at the
+top as well before its whole run.

@@ -22,12 +22,20 @@ sched-2  rtu_sched  3_place     func  69.0      0.0         17.7       0.0990   
 top-4    rtu_top    3_place     func  45.4      0.0         0.2        0.0980    n/a  2,120.6          14,230  rtu_top_place.rst
 slice-3  rtu_slice  3_place     func  251.7     0.0         -5.0       0.0998    n/a  636.8            3,757   rtu_slice_place.rst
 top-5    rtu_top    3_place     func  53.4      0.0         0.6        0.0997    n/a  2,144.3          14,333  rtu_top_place.rst
-slice-4  rtu_slice  6_final     func  204.3     0.0         11.4       0          0    655.4            4,562   rtu_slice_route.rst
-slice-5  rtu_slice  6_final     func  229.7     0.0         4.2        0          0    631.9            4,338   rtu_slice_route.rst
-sched-4  rtu_sched  6_final     func  50.8      0.0         5.0        209        0    9,700.1          70,386  rtu_sched_route.rst
+slice-4  rtu_slice  6_final     func  204.3     0.0         11.4       0         0    655.4            4,562   rtu_slice_route.rst
+slice-5  rtu_slice  6_final     func  229.7     0.0         4.2        0         0    631.9            4,338   rtu_slice_route.rst
+sched-4  rtu_sched  6_final     func  50.8      0.0         5.0        209       0    9,700.1          70,386  rtu_sched_route.rst
+top-6    rtu_top    5_1_grt     flow                                   2,760     n/a                           rtu_top_route.rst
+top-8    rtu_top    5_1_grt     flow                                   6,545     n/a                           rtu_top_route.rst
+top-9    rtu_top    6_final     func  52.1      0.0         11.5       292       0    2,736.9          21,617  rtu_top_route.rst
+top-10   rtu_top    6_final     func  59.7      0.0         7.2        292       404  2,074.5          16,304  rtu_top_route.rst
+top-12   rtu_top    6_final     func  60.0      0.0         -1.6       271       0    2,451.0          18,322  rtu_top_route.rst
+top-13   rtu_top    6_final     func  51.8      0.0         -0.8       271       0    2,024.5          16,001  rtu_top_route.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were
 not kept from those runs. Cell counts leave out taps; the top's count leaves
 out the partitions. Placed cell areas count the taps, sign-off's do not.
-
+top-6 and top-8 stopped in global routing (GRT-0116). top-9 and top-12 are
+the flow's own report of the routed top (extracted, the DRC figure the
+router's); top-10 and top-13 are sign-off's.

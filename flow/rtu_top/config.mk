@@ -44,6 +44,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
 export FLOW_PORT_BUFFER = BUFx3_ASAP7_75t_SL
+export FLOW_SCAN_ENABLE_CHAIN = 6
+export FLOW_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/repair_setup.tcl
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/rtu_top_func.sdc
 export SCAN_CHAINS = axi_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
@@ -53,7 +55,10 @@ export SCAN_BAND_ROWS = 10
 # their views give as clock tree paths. The SDC is read again once the tree
 # is built, so that the port budgets count from the registers' mean arrival.
 export FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_top_flow.sdc
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_repair.tcl
+# Repairs after the tree estimate wires from the extraction rules, a setting
+# of the router's own that stands in tools/
+export FLOW_ESTIMATE_TCL = $(PROJECT_DIR)/tools/estimate_rules.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps over the 5 ps uncertainty: 5 ps for the ECO
 # revision's uncertainty and about 5 ps that flat timing reads worse than the

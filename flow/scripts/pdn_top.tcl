@@ -23,10 +23,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+# Two columns of cuts a stack keep its M7 pad at 0.63 um across; the whole
+# crossing (1.39 um) broke M7's 0.64 um limit on width across the layer
+# (M7.W.2, 404 markers in sign-off's sample of the die).
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 straps join the M9 straps that cross them
 define_pdn_grid -macro -name partitions -instances {u_slice.* u_sched} -voltage_domains CORE \
   -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2

@@ -1,4 +1,4 @@
-# Global routing layers of the top, and the repair options
+# Global routing layers of the top, the repair options and the wire estimates
 #
 # Two places of the top need more of their tracks than the kit's 25% reserve
 # leaves: the channel between u_slice0 and u_slice2, where u_slice0's
@@ -13,3 +13,4 @@ foreach layer {M3 M5 M7} {
 }
 
 source [file dirname [info script]]/repair_options.tcl
+source $::env(FLOW_ESTIMATE_TCL)
