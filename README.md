@@ -35,11 +35,11 @@ figures on their paths are estimates.
 | Data transition | 150 ps (110 ps on crossing and port nets) | electrical passes on both partitions | met; top misses port buffers |
 | SLVT | 25% of cells at most | 5.7% at most | met |
 | Hold buffers | under 10% of cell area per level | slice 6.67%, scheduler 1.18%, top 3.02% | met |
-| Static IR drop | 1% per partition, 2% at the top | 0.19% slice, 0.23% scheduler; top 2.45% (VDD) | top missed |
-| DRC, LVS, routing | clean | clean on both partitions; top LVS and routing clean | top DRC pending |
+| Static IR drop | 1% per partition, 2% at the top | 0.19% slice, 0.23% scheduler; top 3.28% (VDD) at 3e6579f | top missed |
+| DRC, LVS, routing | clean | clean at every level (top at 3e6579f) | met |
 | Flat timing of the hierarchy | met at every corner | setup -453.9 ps, hold -441.3 ps at port paths | open, cause not settled |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | met |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice: SIGNOFF PASS (whole run at 74f36dc); scheduler passes every check, gate simulation in a run of its own after a testbench fix; top open | not signed off |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice and rtu_sched: SIGNOFF PASS; top (3e6579f): 26 checks pass, hold -0.76 ps at one scan endpoint, slew, one port buffer and IR drop (3.28%) open | not signed off |
 
 ## What is closed and open
 
@@ -52,14 +52,14 @@ figures on their paths are estimates.
 | Coverage and mutants | 100% of lines, 98.7% of branches; mutants caught 30/30, 30/30 and 28/30 |
 | Constraints per level and mode | written; sdc, constrained and exceptions pass at every level |
 | Placement, clock trees, routing, GDS of every level | done |
-| Whole sign-off of the partitions | rtu_slice SIGNOFF PASS at 74f36dc; rtu_sched passes every check, its gate simulation in a separate run after the testbench fix |
-| Whole sign-off of the top | open: IR drop, port buffers, gate simulation, DRC (see `signoff/pending`) |
+| Whole sign-off of the partitions | rtu_slice SIGNOFF PASS at 74f36dc; rtu_sched SIGNOFF PASS |
+| Whole sign-off of the top | open: IR drop, one hold endpoint, one slew pin, one port buffer (see `signoff/pending`) |
 | Project's own checks (`doc/owncheck.rst`) | written; clock slew and flat timing miss |
 | RTL freeze | not declared |
 | Hold-and-slew ECO, hand-off | not started |
 
-Every miss stands in `signoff/pending` with its figure. The node slice is
-signed off; the design as a whole is not.
+Every miss stands in `signoff/pending` with its figure. Both partitions are
+signed off; the top, and so the design, is not.
 
 ## Test command
 
