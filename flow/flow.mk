@@ -12,6 +12,13 @@ FLOW_PARTITIONS := rtu_slice rtu_sched
 flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
 
+# Levels whose last misses are mended on the routed database take their final
+# files from the ECO variant
+FLOW_ECO_LEVELS := rtu_sched rtu_top
+flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
+flow_final = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
+flow_final_done = $(FLOW_WORK)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,final).done
+
 # Each level's netlist from synthesis, and the flow's SDC, which sources the
 # constraints with scan_en left free
 $(foreach level,$(FLOW_LEVELS),$(eval FLOW_NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
@@ -41,7 +48,8 @@ FLOW_FLOORPLAN_rtu_top := flow/scripts/top_outline.tcl flow/scripts/top_floorpla
   $(foreach level,$(FLOW_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(level).lef \
     $(FLOW_WORK)/$(level)/views/$(level)_slow.lib $(FLOW_WORK)/$(level)/views/$(level)_fast.lib)
 FLOW_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
-FLOW_PLACE_SCRIPTS_rtu_top := flow/scripts/top_global_place.tcl flow/scripts/port_buffers.tcl
+FLOW_PLACE_SCRIPTS_rtu_top := flow/scripts/top_global_place.tcl flow/scripts/port_buffers.tcl \
+  flow/scripts/input_buffers.tcl
 FLOW_CTS_SCRIPTS := flow/scripts/cts_repair.tcl flow/scripts/repair_options.tcl
 
 FLOW_GRT_SCRIPTS_rtu_slice := flow/scripts/repair_options.tcl
@@ -50,7 +58,7 @@ FLOW_GRT_SCRIPTS_rtu_top := flow/scripts/top_route_layers.tcl flow/scripts/repai
 FLOW_CTS_SCRIPTS_rtu_top := flow/scripts/top_cts_repair.tcl tools/estimate_rules.tcl
 
 # The top's GDS takes in the partitions' own
-FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_results,$(level))/6_final.gds)
+FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_final,$(level))/6_final.gds)
 
 FLOW_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
 FLOW_GLOBAL_STAGES := 3_3_place_gp
@@ -157,22 +165,36 @@ $(FLOW_WORK)/$(1)/final.done: $(FLOW_WORK)/$(1)/route.done $(FLOW_GDS_$(1))
 	$(call pnr_make,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	touch $$@
 
+# Last repairs on the routed database, as the ECO variant's final files
+$(FLOW_WORK)/$(1)/eco.sha: $(FLOW_WORK)/$(1)/route.sha flow/$(1)/config.mk flow/scripts/eco.tcl \
+    flow/scripts/input_buffers.tcl tools/flow.mk FORCE
+	$$(content_stamp)
+
+$(FLOW_WORK)/$(1)/eco.done: $(FLOW_WORK)/$(1)/eco.sha $(FLOW_WORK)/$(1)/final.done
+	rm -rf $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco $(FLOW_WORK)/$(1)/logs/asap7/$(1)/eco \
+	  $(FLOW_WORK)/$(1)/reports/asap7/$(1)/eco
+	mkdir -p $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco $(FLOW_WORK)/$(1)/logs/asap7/$(1)/eco \
+	  $(FLOW_WORK)/$(1)/reports/asap7/$(1)/eco
+	$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco)
+	$(call pnr_make,$(1),do-6_report do-gds FLOW_VARIANT=eco)
+	touch $$@
+
 # Routed timing at every corner in each mode, from extracted parasitics
-$(FLOW_WORK)/$(1)/route_timing.done: $(FLOW_WORK)/$(1)/final.done flow/scripts/place_timing.tcl \
+$(FLOW_WORK)/$(1)/route_timing.done: $(call flow_final_done,$(1)) flow/scripts/place_timing.tcl \
     constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	$(foreach mode,func shift,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_timing.tcl \
 	  RUN_LOG_NAME_STEM=route_timing_$(mode) FLOW_STAGE=6_final FLOW_MODE=$(mode) \
-	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc)
+	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
 	)
 	touch $$@
 
 # Views of the routed partition for the parent, a session for each corner
-$(FLOW_WORK)/$(1)/views.done: $(FLOW_WORK)/$(1)/final.done flow/scripts/write_views.tcl \
+$(FLOW_WORK)/$(1)/views.done: $(call flow_final_done,$(1)) flow/scripts/write_views.tcl \
     build/$(1)/synth/$(1)_view.sdc
 	mkdir -p $(FLOW_WORK)/$(1)/views
 	$(foreach corner,slow typical fast,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) FLOW_CORNER=$(corner) FLOW_VIEWS=$(PROJECT_DIR)/$(FLOW_WORK)/$(1)/views \
-	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(1)_view.sdc)
+	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(1)_view.sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
 	)
 	touch $$@
 
@@ -180,7 +202,7 @@ $(FLOW_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1)_slow.lib $(FLOW_WO
     $(FLOW_WORK)/$(1)/views/$(1)_fast.lib: $(FLOW_WORK)/$(1)/views.done
 
 .PHONY: floorplan-$(1) global-$(1) place-$(1) timing-$(1) place-checks-$(1) cts-$(1) grt-$(1) route-$(1) \
-  final-$(1) route-timing-$(1) views-$(1)
+  final-$(1) eco-$(1) route-timing-$(1) views-$(1)
 floorplan-$(1): $(FLOW_WORK)/$(1)/floorplan.done
 global-$(1): $(FLOW_WORK)/$(1)/global.done
 place-$(1): $(FLOW_WORK)/$(1)/place.done
@@ -190,6 +212,7 @@ cts-$(1): $(FLOW_WORK)/$(1)/cts.done
 grt-$(1): $(FLOW_WORK)/$(1)/grt.done
 route-$(1): $(FLOW_WORK)/$(1)/route.done
 final-$(1): $(FLOW_WORK)/$(1)/final.done
+eco-$(1): $(FLOW_WORK)/$(1)/eco.done
 route-timing-$(1): $(FLOW_WORK)/$(1)/route_timing.done
 views-$(1): $(FLOW_WORK)/$(1)/views.done
 endef
@@ -248,9 +271,9 @@ place-images: $(FLOW_IMAGES)
 
 # Bump sites of the top as sign-off's supply feed points, a file that the
 # top's sign-off configuration includes
-signoff/rtu_top.bumps.toml: $(FLOW_WORK)/rtu_top/final.done flow/scripts/bump_sources.tcl
+signoff/rtu_top.bumps.toml: $(call flow_final_done,rtu_top) flow/scripts/bump_sources.tcl
 	$(call pnr_make,rtu_top,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
-	  FLOW_BUMPS=$(PROJECT_DIR)/$@)
+	  FLOW_BUMPS=$(PROJECT_DIR)/$@ FLOW_VARIANT=$(call flow_final_variant,rtu_top))
 
 .PHONY: bumps-rtu_top
 bumps-rtu_top: signoff/rtu_top.bumps.toml
@@ -260,18 +283,21 @@ bumps-rtu_top: signoff/rtu_top.bumps.toml
 # 10 um apart (flow/scripts/pdn_top.tcl); a partition is fed at every other
 # stack, 20 um apart, which the plan allows at most.
 FLOW_LANDING_PITCH := 20
-$(foreach level,$(FLOW_PARTITIONS),$(eval signoff/$(level).landings.toml: $(FLOW_WORK)/$(level)/final.done \
+$(foreach level,$(FLOW_PARTITIONS),$(eval signoff/$(level).landings.toml: $(call flow_final_done,$(level)) \
   flow/scripts/landing_sources.tcl ; \
   $(call pnr_make,$(level),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/landing_sources.tcl RUN_LOG_NAME_STEM=landings \
-    LANDING_PITCH=$(FLOW_LANDING_PITCH) FLOW_LANDINGS=$(PROJECT_DIR)/signoff/$(level).landings.toml)))
+    LANDING_PITCH=$(FLOW_LANDING_PITCH) FLOW_LANDINGS=$(PROJECT_DIR)/signoff/$(level).landings.toml \
+    FLOW_VARIANT=$(call flow_final_variant,$(level)))))
 $(foreach level,$(FLOW_PARTITIONS),$(eval landings-$(level): signoff/$(level).landings.toml))
 .PHONY: $(addprefix landings-,$(FLOW_PARTITIONS))
 
 # Routed pictures, signal wires shown
-doc/images/%_route.png: $(FLOW_WORK)/%/final.done flow/scripts/save_image.tcl
-	mkdir -p $(@D)
-	$(call pnr_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=route_image \
-	  FLOW_STAGE=6_final FLOW_IMAGE=$(PROJECT_DIR)/$@ FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH_$*),$(OPENROAD))
+$(foreach level,$(FLOW_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow_final_done,$(level)) \
+  flow/scripts/save_image.tcl ; \
+  mkdir -p doc/images && \
+  $(call pnr_make,$(level),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=route_image \
+    FLOW_STAGE=6_final FLOW_IMAGE=$(PROJECT_DIR)/doc/images/$(level)_route.png \
+    FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH_$(level)) FLOW_VARIANT=$(call flow_final_variant,$(level)),$(OPENROAD))))
 
 .PHONY: route-images
 route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
@@ -280,11 +306,11 @@ route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
 # top's run needs theirs to have passed on the same GDS. One run at a time.
 SIGNOFF_THREADS ?= 4
 
-$(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(FLOW_WORK)/$(level)/final.done \
+$(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(call flow_final_done,$(level)) \
   $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
-signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(FLOW_WORK)/rtu_top/final.done signoff/rtu_top.bumps.toml
+signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rtu_top
 
 .PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))

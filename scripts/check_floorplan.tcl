@@ -202,7 +202,9 @@ if {$level eq "rtu_slice"} {
   }
 }
 if {$level eq "rtu_top"} {
-  set expected {u_slice0 R0 u_slice1 R0 u_slice2 MY u_slice3 MY u_sched R0}
+  # u_slice2 stays in R0: its links rise through the gap beside the PLL
+  # keep-out to the scheduler's pins for slice 2
+  set expected {u_slice0 R0 u_slice1 R0 u_slice2 R0 u_slice3 MY u_sched R0}
   foreach {name orientation} $expected {
     if {![dict exists $macros $name]} {
       fail "partition $name is missing"

@@ -25,7 +25,7 @@ owncheck_chains_rtu_top := 8
 
 # Databases, netlists and parasitics of a level at the stage. A corner's own
 # parasitics (STAGE_slow.spef) are taken where the flow writes them.
-owncheck_base = build/flow/$(1)/results/asap7/$(1)/base
+owncheck_base = build/flow/$(1)/results/asap7/$(1)/$(if $(filter 6_final,$(OWNCHECK_STAGE)),$(call flow_final_variant,$(1)),base)
 owncheck_db = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).odb
 owncheck_netlist = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).v
 owncheck_spef = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).spef
@@ -106,7 +106,7 @@ $(call owncheck_census,$(1),$(2)): $(or $(wildcard $(3)),owncheck-force) scripts
 endef
 
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),$(OWNCHECK_STAGE),$(call owncheck_db,$(level)))))
-$(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),1_synth,$(call owncheck_base,$(level))/1_synth.odb)))
+$(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),1_synth,build/flow/$(level)/results/asap7/$(level)/base/1_synth.odb)))
 
 owncheck-census: $(foreach level,$(OWNCHECK_LEVELS),$(call owncheck_census,$(level),$(OWNCHECK_STAGE)) \
   $(call owncheck_census,$(level),1_synth))

@@ -5,8 +5,8 @@ design = "designs/rtu_sched.json"
 
 [files]
 synth = "build/rtu_sched/synth/rtu_sched.v"
-def = "build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.def"
-gds = "build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.gds"
+def = "build/flow/rtu_sched/results/asap7/rtu_sched/eco/6_final.def"
+gds = "build/flow/rtu_sched/results/asap7/rtu_sched/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -47,3 +47,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_options.tcl
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# Last repairs on the routed database (flow/scripts/eco.tcl). One gated
+# branch of the tree reached 80.7 ps at clkbuf_2_1__f__008244_/A at the slow
+# corner, over the 80 ps that the clock trees are built to; its driver is
+# made stronger until every tree pin has 2 ps in hand. The stronger drivers
+# move their branches' arrivals, which took fast-corner hold from +6.0 to
+# -0.2 ps, so hold is repaired after them to 5 ps over the uncertainty.
+export ECO_STEPS = clock_drive hold
+export ECO_CLOCK_SLEW_PS = 78
+export ECO_HOLD_MARGIN = 5
