@@ -50,16 +50,6 @@ foreach {module netlist spef} $::env(FLAT_PARTITIONS) {
   read_verilog $netlist
 }
 link_design $::env(FLAT_TOP)
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
-# The top's constraints see each partition as a block. The SRAMs inside take
-# the derate that the slice's own constraints give their typical-only view.
-set macros [get_lib_cells -quiet */fakeram_256x128]
-if {[llength $macros] > 0} {
-  set_timing_derate -early -cell_delay 0.90 $macros
-  set_timing_derate -late -cell_delay -cell_check 1.10 $macros
-}
 
 # Parasitics: the top's, then each copy of each partition
 if {!$trial} {
@@ -73,6 +63,34 @@ if {!$trial} {
       read_spef -path [get_full_name $copy] $spef
     }
   }
+}
+
+# Constraints. The SDC counts port budgets from the mean clock arrival at the
+# registers only when told that the tree is built, and from the clock port
+# otherwise, which is about 520 ps early at the slow corner. The mean is taken
+# over every register of the flat design, so the parasitics are read first.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+if {[info commands mean_clock_arrival] ne ""} {
+  foreach clock [get_clocks *] {
+    puts [format "flat_timing: %s mean arrival at the registers %.1f ps" \
+      [get_full_name $clock] [mean_clock_arrival [get_full_name $clock]]]
+  }
+}
+
+# The mean arrival leaves stale net models on the ports, which set_load in the
+# SDC then misses, so the top's parasitics are read again
+if {!$trial} {
+  read_spef $::env(FLAT_SPEF)
+}
+
+# The top's constraints see each partition as a block. The SRAMs inside take
+# the derate that the slice's own constraints give their typical-only view.
+set macros [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $macros] > 0} {
+  set_timing_derate -early -cell_delay 0.90 $macros
+  set_timing_derate -late -cell_delay -cell_check 1.10 $macros
 }
 
 # Slack, worst path of each kind
