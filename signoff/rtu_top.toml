@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/rtu_top/synth/rtu_top.v"
-def = "build/flow/rtu_top/results/asap7/rtu_top/base/6_final.def"
-gds = "build/flow/rtu_top/results/asap7/rtu_top/base/6_final.gds"
+def = "build/flow/rtu_top/results/asap7/rtu_top/eco/6_final.def"
+gds = "build/flow/rtu_top/results/asap7/rtu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +31,7 @@ lib = { slow = "build/flow/rtu_slice/views/rtu_slice_slow.lib", typical = "build
 [[macro]]
 name = "rtu_sched"
 lef = "build/flow/rtu_sched/views/rtu_sched.lef"
-gds = "build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.gds"
+gds = "build/flow/rtu_sched/results/asap7/rtu_sched/eco/6_final.gds"
 lib = { slow = "build/flow/rtu_sched/views/rtu_sched_slow.lib", typical = "build/flow/rtu_sched/views/rtu_sched_typical.lib", fast = "build/flow/rtu_sched/views/rtu_sched_fast.lib" }
 
 [[macro]]

@@ -64,6 +64,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # revision's uncertainty and about 5 ps that flat timing reads worse than the
 # views
 export HOLD_SLACK_MARGIN = 10
+# Repairs leave a fifth of each slew and capacitance limit in hand. At none,
+# the routed top kept one pin at 123.4 ps against sign-off's 110 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# Repair after the tree and after global routing keeps the port buffers. It
+# had taken the one off ray_valid, and sign-off wants a buffer at every port
+# that switches; the ECO puts back any that placement repair took.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_layers.tcl
@@ -74,4 +82,13 @@ export BUMP_PAD = 16
 
 # GDS, with the partitions' own
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice/results/asap7/rtu_slice/base/6_final.gds \
-  $(PROJECT_DIR)/build/flow/rtu_sched/results/asap7/rtu_sched/base/6_final.gds
+  $(PROJECT_DIR)/build/flow/rtu_sched/results/asap7/rtu_sched/eco/6_final.gds
+
+# Last repairs on the routed database (flow/scripts/eco.tcl): hold to the
+# same margin on the extracted wires, where the flow's estimate had read one
+# scan endpoint 3.7 ps better than sign-off, slew and capacitance, the port
+# buffers, and the tree's drive
+export ECO_STEPS = clock_drive port_buffers design hold
+export ECO_CLOCK_SLEW_PS = 75
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 20

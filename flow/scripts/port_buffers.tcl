@@ -4,26 +4,6 @@
 source [file dirname [info script]]/input_buffers.tcl
 set block [ord::get_db_block]
 
-# Port buffers stay through repair
-#
-# Setup repair after placement took the buffer off ray_valid, whose port then
-# met logic directly, and sign-off wants a buffer at every port that switches.
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-      incr kept
-    }
-  }
-}
-utl::info FLW 962 "Kept $kept port buffers out of repair."
-
 # Delay at the root of scan_en
 #
 # scan_en reaches every scan flop and clock gate, and in the flow's SDC its
