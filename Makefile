@@ -37,7 +37,7 @@ include scripts/owncheck.mk
 # level's synthesized netlist or on the placed slice, which the layout flow
 # names in placed_def_rtu_slice
 signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-quick/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-quick/$*
 
 signoff-early-%: synth-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/signoff-early/$*

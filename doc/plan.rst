@@ -562,8 +562,10 @@ just above the PLL. The south band holds the link and hit-order registers
 beside their pins. u_slice0 and u_slice2 send their links straight down.
 u_slice1 routes its links over u_slice0 on M7, which the partitions leave
 free, and u_slice3 runs along the middle band to u_slice2 and then over it,
-because the PLL blocks M1 to M7 below u_slice3. Slices are mirrored so that
-their request and return pins face the scheduler. Inside a slice the four
+because the PLL blocks M1 to M7 below u_slice3. u_slice3 is mirrored so that
+its request and return pins face the scheduler, and u_slice2 stays unmirrored
+so that its requests rise through the gap beside the keep-out rather than
+share u_slice0's channel. Inside a slice the four
 SRAMs are paired by width half with their pin edges facing, and each half's
 bank select is made inside one pin channel.
 
@@ -643,6 +645,35 @@ The top's channels are 9.6 um wide, and the PLL keep-out is 133 × 117 um,
 15.0% of the outline. The placed cells of all levels add up to 97,028 (four
 slices, the scheduler and the top's own cells), against about 110,000 in the
 requirements.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d91b7eb, with ``RAYS`` set to 64; ``rtl/`` has
+not changed since. The outlines are frozen with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Outline (um)
+     - Basis
+   * - ``rtu_slice``
+     - 114.1 × 102.9
+     - 52% of the first plan's definition (cells over the area outside the
+       SRAMs and their halos), 51.9% at synthesis
+   * - ``rtu_sched``
+     - 125.3 × 125.3
+     - 50% at synthesis
+   * - ``rtu_top``
+     - 404.8 × 256.2 (1.58:1)
+     - the packed partitions, 9.6 um channels, the bands, and the PLL keep-out
+       of 133 × 117 um (15.0%)
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and continuous integration
+runs the sign-off's coverage check with the quick groups.
 
 Pins
 ----
