@@ -6,9 +6,11 @@ Sign-off judges timing, layout, equivalence and the testbench, but a few of
 the specification's targets are left to us: the scan chains, the outputs after
 a reset from an unknown state, the SLVT share, the hold buffer area, the
 utilization, the total cell count, the clock slew and timing across the
-hierarchy. The scripts in ``scripts/`` measure these on the layout flow's
-databases of every level and print one result line each. A check that can't
-read its inputs fails, as does one that finds nothing to measure.
+hierarchy. One more check stands in for sign-off's static drop at the top,
+which draws each partition's current at the middle of its pin shapes. The
+scripts in ``scripts/`` measure these on the layout flow's databases of every
+level and print one result line each. A check that can't read its inputs
+fails, as does one that finds nothing to measure.
 
 Every check reads one stage of the flow, given by ``OWNCHECK_STAGE``. The
 default is ``3_place``, the placed databases. Once the flow has written the
@@ -56,6 +58,10 @@ Checks and limits
    * - ``flat_timing``
      - Setup and hold of the whole hierarchy, flat, each corner and mode
      - No negative slack
+   * - ``ir_partitions``
+     - Static drop of the top on VDD and VSS at sign-off's power, fed at the
+       bumps, with each partition's current drawn along its M6 straps
+     - 2% of 0.7 V (14 mV), the top's share of the 3% per rail
 
 
 How to run
@@ -82,6 +88,10 @@ How to run
      - ``clock_path_slew``, 12 sessions (three levels, two corners, two modes)
    * - ``make owncheck-flat-timing``
      - ``flat_timing``, 4 sessions (two corners, two modes)
+   * - ``make owncheck-ir-partitions``
+     - ``ir_partitions``, 2 sessions (VDD and VSS) on the top's DEF
+       (``OWNCHECK_IR_DEF``), with sign-off's power (``OWNCHECK_IR_POWER``,
+       ``OWNCHECK_IR_PARTITION_RUNS``); it needs ``OWNCHECK_STAGE=6_final``
    * - ``make owncheck-selftest``
      - every script on its bad input in ``tests/owncheck``, and passes only
        when each fails with its expected message
@@ -197,9 +207,80 @@ setup and hold slack with their paths. The top's constraints see each
 partition as a block, so the script applies the slice's derate on the
 SRAM's typical view (10%) itself.
 
+The port budgets in the top's constraints count from the mean clock arrival
+at the registers once the session says that the tree is built, and from the
+clock port otherwise. The script sets that switch and reads the parasitics
+first, so the mean is taken over every register of the flat design on
+extracted wires. Without it, the first runs read about 445 ps of false setup
+and hold misses at the ports, which is how far the registers' clocks arrive
+behind the clock port at the slow corner.
+
 The check fails when any netlist or SPEF is missing. ``OWNCHECK_FLAT_TRIAL=1``
 times the netlists without parasitics to try the run before routing, and its
 result is still a failure.
+
+
+Static drop at the top
+======================
+
+``scripts/ir_partitions.tcl`` solves one supply net of the top in each
+session. It runs in the open OpenROAD build (``OWNCHECK_OPEN_TCL`` in
+``scripts/owncheck.mk``), because the check stands in for a step that
+sign-off runs in that engine. The layout tool was tried first and fell short
+twice: it can't edit a master's pins, and its solver disagrees with
+OpenROAD's on M8 and M9 (see below). OpenROAD can't read the flow's
+databases, so the script reads the top's DEF (``6_final.def`` of the final
+variant) with the kit's tech and cell LEFs, the SRAM's
+``fakeram_256x128.lef`` and the partitions' LEFs from
+``build/flow/<partition>/views``.
+
+Every instance takes its power from sign-off's table of the top
+(``build/signoff/rtu_top/power/instances.tsv``). That table gives the
+partitions zero, so each partition instance also takes the ``power_mw`` of its
+own sign-off run (``build/signoff/rtu_slice/report.json`` and
+``build/signoff/rtu_sched/report.json``), which counts 2 mW for every SRAM. An
+instance of the DEF that the table lacks, or the other way round, fails the
+check, so the table must come from the same layout. The net is fed at the
+points of ``signoff/rtu_top.bumps.toml``, each a square of M9's minimum width
+held at 0.7 V (VDD) or 0 V (VSS). The worst drop over all instance pins is
+judged. A line of the table or of the bump list that can't be read fails the
+check.
+
+Sign-off's solver puts one node at the middle of each supply pin shape of a
+macro and draws the macro's whole current there. Each partition's current then
+passes through the few via stacks nearest the middle of each M6 strap, and
+sign-off reads 3.28% on VDD. The script cuts every supply pin shape of each
+partition into pieces of at most 2 um along the strap, so the current is drawn
+along the strap as the partition's cells draw it. A master can't be changed
+once its LEF is read (a pin shape that is destroyed stays in place), so each
+partition gets a copy of its master in memory, with every pin of the original
+and the supply shapes in pieces, and its instances are swapped onto the copy.
+The log shows the cut (24 shapes of each slice supply pin into 1,368, and 29
+of the scheduler's into 1,827). With the pieces as long as the straps, the
+same script reads sign-off's 3.28% and 2.88%, which shows that the solver
+takes the copy. Nothing is written back.
+
+The resistances are the kit's, set on the tech LEF's layers before the
+analysis. The platform's ``setRC.tcl`` gives kilohms per micron of a wire at
+the layer's default width and kilohms per cut. A layer that the net uses
+without a value fails the check.
+
+======  ====================  =========================================
+Layer   Resistance            Source
+======  ====================  =========================================
+M1      1.268 ohm/sq          70.42 ohm/um at 0.018 um
+M2      0.832 ohm/sq          46.23 ohm/um at 0.018 um
+M3      0.654 ohm/sq          36.33 ohm/um at 0.018 um
+M4      0.487 ohm/sq          20.31 ohm/um at 0.024 um
+M5      0.463 ohm/sq          19.30 ohm/um at 0.024 um
+M6      0.380 ohm/sq          11.86 ohm/um at 0.032 um
+M7      0.401 ohm/sq          12.53 ohm/um at 0.032 um
+M8, M9  0.4 ohm/sq            none in the platform, sign-off's M9 figure
+V1-V3   17.2 ohm a cut        ``setRC.tcl``
+V4, V5  11.8 ohm a cut        ``setRC.tcl``
+V6, V7  8.2 ohm a cut         ``setRC.tcl``
+V8      6.3 ohm a cut         ``setRC.tcl``
+======  ====================  =========================================
 
 
 Bad inputs
@@ -229,6 +310,10 @@ Bad inputs
    * - ``flat_top.v``, ``flat_part.v`` and their SPEF
      - a path from the top into a partition against a 40 ps clock
      - ``FAIL setup``
+   * - ``ir_corner_bumps.toml``, with the top's final DEF
+       (``OWNCHECK_IR_FINAL_DEF``) and sign-off's power
+     - the top fed from a single bump of each net at the south-west corner
+     - ``ir_partitions VDD: FAIL worst`` (1033 mV)
 
 
 Latest figures
@@ -313,6 +398,37 @@ flops (D, SI and SE) and the rest into logic. The miss is the layout's, and it
 stands until the slice's hold repair is reworked.
 
 
+The top's static drop was measured in OpenROAD on the layout of sign-off's
+last run of the whole top (``build/signoff/rtu_top-full/layout/final.def``),
+with that run's power table (89.6 mW in all) and the partitions' own runs
+(``rtu_slice-final`` at 18.87 mW for each slice, ``rtu_sched-full`` at
+8.43 mW). Each net takes about 34 s and 1.3 GB on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Net
+     - Worst drop at ``6_final``
+     - Result
+   * - VDD
+     - 5.27 mV (0.75%) at (137.6, 105.6) um, in the channel between
+       u_slice0 and u_slice2, 426 feed points
+     - pass
+   * - VSS
+     - 5.43 mV (0.78%) at (279.0, 190.6) um, in the channel between u_sched
+       and u_slice3, 355 feed points
+     - pass
+
+With the pins left whole, the same run reads 22.94 mV (3.28%) at u_slice2 and
+20.17 mV (2.88%) at u_slice0, as sign-off does. The check reads the flow's
+final DEF by default, and that layout has changed since (its fillers no
+longer match the table). Until sign-off has run the whole top again and
+written ``build/signoff/rtu_top/power/instances.tsv``, the check fails in
+``make owncheck OWNCHECK_STAGE=6_final`` on that missing table, and the
+self-test fails the same way.
+
+
 Not covered
 ===========
 
@@ -320,5 +436,16 @@ Not covered
   corners. Sign-off extracts each corner with its own RC.
 * Figures that rest on the SRAM's timing use its typical view with a 10%
   derate and are estimates.
+* The drop check draws each partition's total evenly along its straps. The
+  drop inside each partition (1% of the 3%) is sign-off's, in the
+  partition's own run.
+* The layout tool's solver and OpenROAD's disagree, and the cause is not
+  known. On the same layout, power, bumps and resistances, the layout tool
+  reads 1.34% on VDD and 2.13% on VSS, the latter at u_slice3, whose east
+  edge lies 65 um past the last VSS bump column (69 um from the die edge).
+  That is over the 2% limit, against OpenROAD's 0.78%. On a grid where every
+  layer but M8 and M9 was made near-ideal, OpenROAD reads 9 uV and the layout
+  tool 0.55 mV, far more apart than the margin. Until that is settled, the
+  check's pass rests on OpenROAD alone.
 * The reset check covers both resets together from time zero. Each reset alone
   and resets in mid-traffic are the testbench's runs.

@@ -713,9 +713,14 @@ At a strap current of about 11 uA per um it is 0.64% for a 50 um pitch, and
 share for the rest of its grid.
 
 The top's IR run loads each partition with that partition's own signed-off
-workload power, including 2 mW per SRAM, drawn at its M6 landing points. The
-run fails if a partition has no power figure. This rule is not built yet and
-applies to the top's IR run at a later stage.
+workload power, including 2 mW per SRAM. The sign-off does so, and fails when
+a partition's run is missing. Its solver, however, draws that power at the
+middle of each of the partition's M6 pin shapes rather than along them, so
+the partition's whole current passes through the few via stacks nearest the
+middle of each strap. The top's drop then reads 3.28% on VDD where the same
+layout reads 0.75% with the current drawn along the straps. The project's own
+check ``ir_partitions`` (see *Molfetta-RTU own checks*) times the drop that
+way, and the sign-off's figure stays open as a limit of the tool.
 
 
 Margins and budgets

@@ -316,3 +316,4 @@ signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done
 .PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))
 signoff: signoff-rtu_top
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final
+	$(MAKE) --no-print-directory owncheck-selftest-layout OWNCHECK_STAGE=6_final

@@ -56,7 +56,7 @@ owncheck-force:
 
 # Every check runs, and any failure fails the whole
 owncheck_targets := owncheck-scan-shift owncheck-reset owncheck-slvt owncheck-hold-buffers \
-  owncheck-utilization owncheck-total-cells owncheck-clock-slew owncheck-flat-timing
+  owncheck-utilization owncheck-total-cells owncheck-clock-slew owncheck-flat-timing owncheck-ir-partitions
 
 owncheck:
 	@failed=""; \
@@ -172,11 +172,51 @@ owncheck-flat-timing:
 	  --figure 'worst setup slack in ps:min:setup ([-0-9.]+) ps' \
 	  --figure 'worst hold slack in ps:min:hold ([-0-9.]+) ps'
 
+# Static drop of the top, each partition's current drawn along its supply
+# straps. Power comes from sign-off's runs: the top's table of instances, in
+# which each partition is zero, and each partition's own total.
+OWNCHECK_TOP_IR_PCT := 2
+OWNCHECK_SUPPLY_V := 0.7
+OWNCHECK_IR_POWER ?= build/signoff/rtu_top/power/instances.tsv
+OWNCHECK_IR_PARTITION_RUNS ?= rtu_slice=build/signoff/rtu_slice/report.json \
+  rtu_sched=build/signoff/rtu_sched/report.json
+OWNCHECK_IR_DEF ?= $(call owncheck_base,rtu_top)/$(OWNCHECK_STAGE).def
+owncheck_ir_nets := VDD VSS
+owncheck_ir_work = $(OWNCHECK_WORK)/ir_partitions
+owncheck_ir_logs = $(foreach net,$(owncheck_ir_nets),$(owncheck_ir_work)/rtu_top_$(net).log)
+owncheck_ir_lefs = $(owncheck_lefs) $(owncheck_platform)/lef/fakeram_256x128.lef \
+  $(foreach part,$(OWNCHECK_PARTITIONS),build/flow/$(part)/views/$(part).lef)
+
+# The drop is solved in the open OpenROAD build that sign-off runs for the
+# same step, which can't read the flow's databases, so it takes the DEF
+OWNCHECK_OPEN_TCL := openroad -no_init -no_splash -threads 1 -exit
+
+# $(1) net, $(2) DEF, $(3) feed points, $(4) scratch folder
+define owncheck_ir_session
+IR_NET=$(1) IR_DEF=$(2) IR_LEFS="$(owncheck_ir_lefs)" IR_POWER=$(OWNCHECK_IR_POWER) \
+  IR_PARTITION_RUNS="$(OWNCHECK_IR_PARTITION_RUNS)" IR_BUMPS=$(3) IR_RC=$(owncheck_platform)/setRC.tcl \
+  IR_SUPPLY_V=$(OWNCHECK_SUPPLY_V) IR_LIMIT_PCT=$(OWNCHECK_TOP_IR_PCT) IR_WORK=$(4) \
+  $(OWNCHECK_OPEN_TCL) scripts/ir_partitions.tcl
+endef
+
+.PHONY: owncheck-ir-partitions
+owncheck-ir-partitions:
+	@mkdir -p $(owncheck_ir_work)
+	@rm -f $(owncheck_ir_logs)
+	@$(foreach net,$(owncheck_ir_nets),$(call owncheck_ir_session,$(net),$(OWNCHECK_IR_DEF),$\
+	  signoff/rtu_top.bumps.toml,$(owncheck_ir_work)) > $(owncheck_ir_work)/rtu_top_$(net).log 2>&1;) true
+	@python3 scripts/session_verdict.py ir_partitions $(owncheck_ir_logs) --figure 'worst drop in %:max:\(([0-9.]+)% of'
+
 # Each check must fail on its bad input in tests/owncheck, with its message
 OWNCHECK_SELFTEST := $(BUILD)/owncheck/selftest
 owncheck_bad := tests/owncheck
 owncheck_selftests := scan-shift reset census-slvt census-hold census-utilization census-total \
   clock-slew clock-slew-limit flat-timing
+
+# The drop check's bad input is the final top fed from one corner, so it runs
+# only once the top and its sign-off power exist (make signoff), not in
+# continuous integration
+owncheck_layout_selftests := ir-partitions
 
 # $(1) case, $(2) command, $(3) text the failure must print
 define owncheck_expect_failure
@@ -246,7 +286,14 @@ owncheck-selftest-flat-timing:
 	  FLAT_LIBS="$(call owncheck_kit_libs,SS)" FLAT_SDC=$(owncheck_bad)/flat_short_clock.sdc FLAT_TRIAL=0 \
 	  $(OWNCHECK_TCL) scripts/flat_timing.tcl,FAIL setup -)
 
-.PHONY: $(addprefix owncheck-selftest-,$(owncheck_selftests))
+# The top's final layout and power, fed from one bump of each net in a corner
+OWNCHECK_IR_FINAL_DEF ?= build/flow/rtu_top/results/asap7/rtu_top/$(call flow_final_variant,rtu_top)/6_final.def
+
+owncheck-selftest-ir-partitions:
+	$(call owncheck_expect_failure,ir-partitions,$(call owncheck_ir_session,VDD,$(OWNCHECK_IR_FINAL_DEF),$\
+	  $(owncheck_bad)/ir_corner_bumps.toml,$(OWNCHECK_SELFTEST)/ir_partitions),ir_partitions VDD: FAIL worst)
+
+.PHONY: $(addprefix owncheck-selftest-,$(owncheck_selftests) $(owncheck_layout_selftests)) owncheck-selftest-layout
 
 owncheck-selftest:
 	@failed=""; \
@@ -254,3 +301,10 @@ owncheck-selftest:
 	  $(MAKE) --no-print-directory owncheck-selftest-$$case || failed="$$failed $$case"; done; \
 	if [ -n "$$failed" ]; then echo "owncheck-selftest failed:$$failed"; exit 1; fi; \
 	echo "owncheck-selftest passed: every check fails on its bad input"
+
+owncheck-selftest-layout:
+	@failed=""; \
+	for case in $(owncheck_layout_selftests); do \
+	  $(MAKE) --no-print-directory owncheck-selftest-$$case || failed="$$failed $$case"; done; \
+	if [ -n "$$failed" ]; then echo "owncheck-selftest-layout failed:$$failed"; exit 1; fi; \
+	echo "owncheck-selftest-layout passed: the drop check fails on its bad input"
