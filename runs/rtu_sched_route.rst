@@ -75,3 +75,55 @@ not applicable)::
 
     PASS  gatesim      24 of 24 items passed, 2678 s
     SIGNOFF PASS
+
+Clock-tree ECO (sched-5)
+------------------------
+
+The project's clock-slew check read 80.7 ps at SS at
+``clkbuf_2_1__f__008244_/A``, one of 10,800 tree pins, over the 80 ps that
+the trees are built to. The pin sits on a gated branch (the constants of
+``g_ray[22]``) whose first buffer, a BUFx8 at (68, 91) um, drives two loads
+about 50 um away on either side, so its edge degrades along 29 fF of wire.
+
+The fix is a scripted ECO stage on the routed database
+(``flow/scripts/eco.tcl``, ``make eco-rtu_sched``). It extracts the routed
+wires at both corners, gives every tree driver whose loads see more than
+``ECO_CLOCK_SLEW_PS`` (78 ps) the next stronger buffer of its own threshold
+voltage, repairs hold to 5 ps over the uncertainty, legalises the changed
+cells with the rest locked, and reroutes only the nets that they touch. Its
+log::
+
+    [INFO FLW-0972] clknet_0__008244_: 80.7 ps at its loads, clkbuf_0__008244_ BUFx8_ASAP7_75t_R to BUFx10_ASAP7_75t_R.
+    [INFO FLW-0972] clknet_0__008236_: 78.2 ps at its loads, clkbuf_0__008236_ BUFx12_ASAP7_75t_R to BUFx12f_ASAP7_75t_R.
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0973] 2 cells new or resized, 2 rerouted.
+    [INFO DRT-0199]   Number of violations = 0.
+
+A first try at a 75 ps target resized five drivers and took fast-corner hold
+from +6.0 to -0.2 ps, because the stronger drivers moved their branches'
+arrivals; hence the 78 ps target and the hold step after it. The routed
+worst slew of the check is now 79.8 ps at ``clkbuf_leaf_0__008236_/A`` (SS),
+0.2 ps inside the limit. The rerouted net read worse than the ECO's estimate
+before routing (78.2 ps), and the stage does not go round again after
+routing, so the margin there is thin.
+
+The whole sign-off run of the ECO layout (sched-5, ``--out
+build/signoff/rtu_sched-eco``, 47 minutes on 4 cores) passed every check,
+``gatesim`` with ``test=stress`` included::
+
+    PASS  slack        30 of 30 items passed, 1350 s
+    PASS  record       32 of 32 items passed, 0 s
+    figures: ... setup_slack_ns=0.050736 hold_slack_ns=0.004513 timed_endpoints=33610 ...
+    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+=====================================  ==========  ==========
+Figure                                 sched-4     sched-5
+=====================================  ==========  ==========
+Setup slack, func, SS (ps)             +50.8       +50.7
+Hold slack, FF (ps)                    +5.0        +4.5
+Clock skew (ps)                        29.4        29.3
+Worst tree pin slew, SS, own check     80.7        79.8
+IR drop                                0.23%       0.23%
+Router and DRC violations              0 and 0     0 and 0
+Placed cells                           70,386      70,386
+=====================================  ==========  ==========

@@ -31,6 +31,7 @@ top-9    rtu_top    6_final     func  52.1      0.0         11.5       292      
 top-10   rtu_top    6_final     func  59.7      0.0         7.2        292       404  2,074.5          16,304  rtu_top_route.rst
 top-12   rtu_top    6_final     func  60.0      0.0         -1.6       271       0    2,451.0          18,322  rtu_top_route.rst
 top-13   rtu_top    6_final     func  51.8      0.0         -0.8       271       0    2,024.5          16,001  rtu_top_route.rst
+sched-5  rtu_sched  6_final     func  50.7      0.0         4.5        209       0    9,700.1          70,386  rtu_sched_route.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were
