@@ -421,12 +421,57 @@ with that run's power table (89.6 mW in all) and the partitions' own runs
      - pass
 
 With the pins left whole, the same run reads 22.94 mV (3.28%) at u_slice2 and
-20.17 mV (2.88%) at u_slice0, as sign-off does. The check reads the flow's
-final DEF by default, and that layout has changed since (its fillers no
-longer match the table). Until sign-off has run the whole top again and
-written ``build/signoff/rtu_top/power/instances.tsv``, the check fails in
-``make owncheck OWNCHECK_STAGE=6_final`` on that missing table, and the
-self-test fails the same way.
+20.17 mV (2.88%) at u_slice0, as sign-off does.
+
+Final layouts
+-------------
+
+The final layouts of every level (the slice's base variant, the scheduler's
+and the top's ECO variants, runs slice-5, sched-5 and top-14 in
+``runs/runs.rst``) give the figures below, from ``make owncheck
+OWNCHECK_STAGE=6_final`` after the top's whole sign-off run, with
+``OWNCHECK_IR_PARTITION_RUNS`` naming the partitions' passing runs
+(``rtu_slice-final`` and ``rtu_sched-eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure at ``6_final``
+     - Result
+   * - ``scan_shift``
+     - 8 chains at the top with 14,220 scan flops, the longest 4,092
+     - pass
+   * - ``reset_four_state``
+     - 896 samples of 14 control outputs known on the RTL, the synthesized
+       and the final netlists
+     - pass
+   * - ``slvt_share``
+     - 5.7% at most (scheduler)
+     - pass
+   * - ``hold_buffer_area``
+     - 6.67% at most (slice)
+     - pass
+   * - ``utilization``
+     - both partitions against the plan
+     - pass
+   * - ``total_cells``
+     - 102,768 (top 15,030, scheduler 70,386, four slices of 4,338), 6.6%
+       under 110,000
+     - pass
+   * - ``clock_path_slew``
+     - worst 79.8 ps at SS at ``clkbuf_leaf_0__008236_/A`` in the scheduler,
+       0.2 ps inside the limit; slice 60.4 ps, top 62.0 ps
+     - pass
+   * - ``flat_timing``
+     - setup +31.5 ps (slow, func), hold +5.9 ps (fast, into an SRAM's
+       ``wd_in[12]`` inside u_slice0, +4.2 ps in the slice alone)
+     - pass
+   * - ``ir_partitions``
+     - 4.99 mV (0.71%) on VDD and 5.31 mV (0.76%) on VSS, against sign-off's
+       3.27% and 2.88% on the same layout; the bad input fails at 1,031 mV
+     - pass
 
 
 Not covered

@@ -107,7 +107,7 @@ worst slew of the check is now 79.8 ps at ``clkbuf_leaf_0__008236_/A`` (SS),
 before routing (78.2 ps), and the stage does not go round again after
 routing, so the margin there is thin.
 
-The whole sign-off run of the ECO layout (sched-5, ``--out
+The whole sign-off run of the ECO layout (sched-5, run from commit 4a11190, ``--out
 build/signoff/rtu_sched-eco``, 47 minutes on 4 cores) passed every check,
 ``gatesim`` with ``test=stress`` included::
 

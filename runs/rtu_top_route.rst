@@ -197,12 +197,9 @@ Cells of all levels                    67,515      67,515
 
 The drop is the open item that needs more than a setting. sign-off reports
 each partition's supply at its middle, and the worst points are the middles
-of the south-row slices, so it is the path from the bumps through M9 and M8
-and the stacks down onto the partitions' M6 that limits. The stacks can have
-no more than two columns of cuts where they pass M7 (M7.W.2), and doubling
-the straps did not make up for that. M7 straps under the M9 straps would let
-the stacks from M7 up take full arrays, at some 11% of the M7 tracks over the
-partitions, and must stop short of the PLL keep-out; that was not tried.
+of the south-row slices. The first reading was that the path from the bumps
+down the stacks limits; the top-14 record below shows that it is how the
+solver loads a partition.
 
 Next changes, tried on the flow alone
 -------------------------------------
@@ -228,3 +225,83 @@ Slew over the limit at SS (pins)       1           0
 Hold at +0.7 ps leaves no room for the 3 to 4 ps by which sign-off has read
 hold below the flow's report, so the trial wants a larger hold margin at the
 top as well before its whole run.
+
+
+ECO stage and whole sign-off (top-14)
+-------------------------------------
+
+The top now ends in the scripted ECO stage (``flow/scripts/eco.tcl``, ``make
+eco-rtu_top``) on the routed database, on the scheduler's ECO views (sched-5).
+Flow repairs aim 20% under the slew and capacitance limits, repair after the
+tree and global routing keeps every buffer (it had removed the one on
+ray_valid), and the ECO puts back any port buffer that placement repair took,
+repairs slew and capacitance, and repairs hold on the extracted wires to
+10 ps over the uncertainty. Holding the port buffers as dont_touch was tried
+first and dropped: the router could not buffer behind them, and link inputs
+reached 365 ps of slew. The ECO's log::
+
+    [INFO FLW-0970] before slow: setup 30.4 ps, hold 26.0 ps
+    [INFO FLW-0970] before fast: setup 138.4 ps, hold 6.4 ps
+    [INFO FLW-0960] Buffered 1 input ports that had no buffer.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0973] 20 cells new or resized, 20 rerouted.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0970] after fast: setup 130.7 ps, hold 10.1 ps
+
+The whole run (``--out build/signoff/rtu_top``, 68 minutes on 4 cores, run
+from commit d8b5f62 with ``--record``) passed 28 checks, the levels check on
+the slice's (74f36dc) and the scheduler's (sched-5) passing runs among them,
+and left only the drop open::
+
+    PASS  slack        36 of 36 items passed, 65 s
+    PASS  electrical   13 of 13 items passed, 64 s
+    PASS  gatesim      24 of 24 items passed, 2032 s
+    PASS  drc          3 of 3 items passed, 4064 s
+    OPEN  ir           0 of 2 items passed, 1550 s
+            fail drop/VDD: 3.274 % (at most 2), 22.9 mV at u_slice2 (196.779, 66.076) [open: tool: ...]
+            fail drop/VSS: 2.8766 % (at most 2), 20.1 mV at u_slice0 (73.035, 65.692) [open: tool: ...]
+    SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: ir
+
+=====================================  ==========  ==========
+Figure, sign-off                       top-13      top-14
+=====================================  ==========  ==========
+Setup slack, func, SS (ps)             +51.8       +32.3
+Setup slack, shift, SS (ps)            +2,191.8    +2,199.3
+Hold slack, FF (ps)                    -0.8        +6.8
+Clock latency, SS (ps)                 546.7       540.0
+Clock skew (ps)                        33.6        20.2
+Registers at ports, from mean (ps)     18.6        11.2
+Power, workload (mW)                   89.6        89.5
+IR drop, VDD / VSS, sign-off           3.28% /     3.27% /
+                                       2.88%       2.88%
+IR drop, VDD / VSS, own check                      0.71% /
+                                                   0.76%
+DRC, LVS, router violations            0, clean,   0, clean,
+                                       0           0
+Placed cells (top's own)               16,001      15,030
+Cell area (um²)                        2,024.5     1,945.2
+Wire length (um)                       348,293     348,038
+=====================================  ==========  ==========
+
+The worst setup path is load_valid into u_load.position_node[8] (+32.3 ps),
+and the worst hold u_done_queue.done_data[0] into u_dispatch.pin_data[46]/SI
+at FF (+6.8 ps).
+
+Drop at the top
+~~~~~~~~~~~~~~~
+
+The top's own cells around u_slice2 sit at 0.694 V or more in sign-off's
+voltage file of top-13, 6 mV below the supply, while the node of u_slice2
+itself is at 0.677 V. The solver makes one node at the middle of each
+supply pin shape of a macro instance and draws the instance's whole power
+there; each partition's pins are its M6 straps, which run across it, so each
+partition's current (18.9 mW a slice) leaves the mesh through the few via
+stacks nearest the middles of its straps and runs along M6 (1.32 ohm/um) to
+them. With the same layout, power and feed, and each partition's pin shapes
+cut into 2 um pieces so that the current is drawn along the straps, the
+solver reads 0.75% and 0.78%; with pieces as long as the straps it gives
+sign-off's 3.28% and 2.88% again. The row in ``signoff/pending`` says so
+(``tool:``), and the own check ``ir_partitions`` stands in, at 0.71% and
+0.76% on top-14. The layout tool's own solver read 1.34% and 2.13% on the
+inputs of top-13, and disagrees with OpenROAD's on M8 and M9; that is not
+settled.

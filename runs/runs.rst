@@ -32,6 +32,7 @@ top-10   rtu_top    6_final     func  59.7      0.0         7.2        292      
 top-12   rtu_top    6_final     func  60.0      0.0         -1.6       271       0    2,451.0          18,322  rtu_top_route.rst
 top-13   rtu_top    6_final     func  51.8      0.0         -0.8       271       0    2,024.5          16,001  rtu_top_route.rst
 sched-5  rtu_sched  6_final     func  50.7      0.0         4.5        209       0    9,700.1          70,386  rtu_sched_route.rst
+top-14   rtu_top    6_final     func  32.3      0.0         6.8        278       0    1,945.2          15,030  rtu_top_route.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were

@@ -77,16 +77,16 @@ rtu_top,bench_octant_fetches_slice3,2092
 rtu_top,bench_rays,64
 rtu_top,bench_steady_end_ns,9009.3
 rtu_top,bench_steady_start_ns,5387.3
-rtu_top,cell_area_um2,2024.55
+rtu_top,cell_area_um2,1945.21
 rtu_top,core_area_um2,102172
 rtu_top,die_area_um2,103715
 rtu_top,excepted_endpoints,0
 rtu_top,exceptions,2
 rtu_top,fetch_rate_per_64_rays,3.651
-rtu_top,hold_slack_ns,-0.000761
+rtu_top,hold_slack_ns,0.006828
 rtu_top,period_ns,1.176
-rtu_top,power_mw,89.5832
-rtu_top,setup_slack_ns,0.051789
+rtu_top,power_mw,89.4514
+rtu_top,setup_slack_ns,0.032335
 rtu_top,synth_cells,6061
 rtu_top,timed_endpoints,14538
-rtu_top,wire_length_um,348293
+rtu_top,wire_length_um,348038
