@@ -84,6 +84,10 @@ to GDS (with the ECO stage of the scheduler and the top), the whole sign-off
 run of each level, partitions first, and then the own checks at `6_final`
 with the drop check's bad input. It takes about three hours on four cores,
 most of it in sign-off.
+A clean clone at commit 6c65cb9 rebuilt the layouts with `make eco-rtu_top`
+in 8.5 minutes, and every level's final DEF and netlist and the partitions'
+views came out identical to the signed-off ones (GDS not compared, sign-off
+not run again on the clone).
 
 ## Required tools
 
