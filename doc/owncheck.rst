@@ -484,13 +484,20 @@ Not covered
 * The drop check draws each partition's total evenly along its straps. The
   drop inside each partition (1% of the 3%) is sign-off's, in the
   partition's own run.
-* The layout tool's solver and OpenROAD's disagree, and the cause is not
-  known. On the same layout, power, bumps and resistances, the layout tool
-  reads 1.34% on VDD and 2.13% on VSS, the latter at u_slice3, whose east
-  edge lies 65 um past the last VSS bump column (69 um from the die edge).
-  That is over the 2% limit, against OpenROAD's 0.78%. On a grid where every
-  layer but M8 and M9 was made near-ideal, OpenROAD reads 9 uV and the layout
-  tool 0.55 mV, far more apart than the margin. Until that is settled, the
-  check's pass rests on OpenROAD alone.
+* OpenROAD's solver puts M9 nodes every 0.8 um along a strap and joins each
+  feed point and each via stack to the nearest one, so a feed that lands on a
+  stack's node skips M9 altogether. On a test strap with a feed 0.22 to 2 um
+  from a V8 array it read 289 to 860 uV in 0.8 um steps, where the hand figure
+  is 79 to 714 uV and the layout tool's solver is within 19 uV of it. With
+  every layer but M8 and M9 made near-ideal, the top's VSS reads 24 uV in
+  OpenROAD against 0.91 mV in the layout tool. The check's figure can then be
+  up to about 0.9 mV (0.13%) low, so 0.76% may be about 0.9%, still under 2%.
+  Both solvers agree with hand figures on plain straps, via arrays and a stack
+  onto a macro pin.
+* The layout tool's solver spreads each macro pin's current evenly along the
+  pin and reads 2.13% on VSS at u_slice3 on the same layout, power and feed,
+  about three times the 0.76% of the pieces here. Why is not settled; a pin
+  with two stacks solved both ways and by hand is the next step. Until then
+  the check's pass rests on OpenROAD with the pins in pieces.
 * The reset check covers both resets together from time zero. Each reset alone
   and resets in mid-traffic are the testbench's runs.

@@ -303,5 +303,6 @@ solver reads 0.75% and 0.78%; with pieces as long as the straps it gives
 sign-off's 3.28% and 2.88% again. The row in ``signoff/pending`` says so
 (``tool:``), and the own check ``ir_partitions`` stands in, at 0.71% and
 0.76% on top-14. The layout tool's own solver read 1.34% and 2.13% on the
-inputs of top-13, and disagrees with OpenROAD's on M8 and M9; that is not
-settled.
+inputs of top-13, and 2.13% on VSS again on top-14; OpenROAD's snapping of
+feeds and stacks to 0.8 um nodes on M9 explains only up to 0.13% of the gap
+(``doc/owncheck.rst``, Not covered), and the rest is not settled.

@@ -63,9 +63,11 @@ Every open item stands in `signoff/pending` with its figure. The top's drop
 is open in sign-off because its solver draws each hardened partition's whole
 power at the middle of each of its M6 pin shapes (a `tool:` row); the
 project's own check `ir_partitions` stands in and draws it along the straps.
-The layout tool's own solver reads 2.13% on VSS at u_slice3 on the inputs of
-the previous top, and disagrees with OpenROAD's on M8 and M9; that cause is
-not settled.
+Two weaknesses of that check are listed in `doc/owncheck.rst`: OpenROAD's
+solver snaps feeds and stacks to 0.8 um nodes on M9, which can leave its
+figure up to about 0.13% low, and the layout tool's solver, which spreads a
+macro pin's current evenly, reads 2.13% on VSS at u_slice3 on the same
+inputs, for a reason not settled.
 
 ## Test command
 
