@@ -26,3 +26,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.005, 0.035]
+
+# Outline frozen at RTL freeze: 50% starting utilization (125.3 x 125.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 15700

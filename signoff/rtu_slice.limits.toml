@@ -29,3 +29,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.005, 0.035]
+
+# Outline frozen at RTL freeze: 52% starting utilization (114.1 x 102.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11750

@@ -75,3 +75,8 @@ max = 96
 figure = "bench_box_test_cycles"
 min = 6
 max = 6
+
+# Outline frozen at RTL freeze: packed partitions, channels and the PLL keep-out (404.8 x 256.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 103720
