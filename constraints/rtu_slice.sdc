@@ -1,13 +1,24 @@
 # Node slice constraints. A mode file sets constraint_mode first: func, shift, flow
 # (functional clocks with scan_en free, for placement and repair) or view (func
-# without port drivers, for the partition's timing views).
+# without port drivers, for the partition's timing views). A revision-B mode
+# file also sets constraint_revision to B.
 
 set period [dict get {func 1176 view 1176 flow 1176 shift 10000} $constraint_mode]
+
+# Revision, A (base) by default
+# The variable is cleared once read, because the timer keeps SDC variables for
+# the whole session and a later mode file of revision A must not inherit B.
+if {![info exists constraint_revision]} {
+    set constraint_revision A
+}
+set revision $constraint_revision
+unset constraint_revision
+set hold_uncertainty [dict get {A 5 B 10} $revision]
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -hold 5 [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
 set_max_transition -clock_path 80 [get_clocks core_clk]
 
 # Scan enable
@@ -20,7 +31,8 @@ if {$constraint_mode in {func view}} {
 }
 
 # Slew limits
-set_max_transition 150 [current_design]
+# Data nets are held to 150 ps in revision A and 110 ps in revision B
+set_max_transition [dict get {A 150 B 110} $revision] [current_design]
 # Port nets are built to the ECO revision's 110 ps now, because the ECO can't
 # resize their drivers in the numbers that would take.
 set_max_transition 110 [concat [all_inputs -no_clocks] [all_outputs]]

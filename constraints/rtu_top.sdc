@@ -1,8 +1,19 @@
 # Top-level constraints. A mode file sets constraint_mode first: func, shift or
-# flow (functional clocks with scan_en free, for placement and repair).
+# flow (functional clocks with scan_en free, for placement and repair). A
+# revision-B mode file also sets constraint_revision to B.
 
 set period [dict get {func 1176 flow 1176 shift 10000} $constraint_mode]
 set axi_divide [dict get {func 2 flow 2 shift 1} $constraint_mode]
+
+# Revision, A (base) by default
+# The variable is cleared once read, because the timer keeps SDC variables for
+# the whole session and a later mode file of revision A must not inherit B.
+if {![info exists constraint_revision]} {
+    set constraint_revision A
+}
+set revision $constraint_revision
+unset constraint_revision
+set hold_uncertainty [dict get {A 5 B 10} $revision]
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -15,15 +26,15 @@ create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by $ax
 
 # Both clocks
 set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_max_transition -clock_path 80 [all_clocks]
 
 # Between the clocks, the 60 ps arrival window comes on top of the uncertainty:
 # a late axi_clk costs hold into axi_clk and setup out of it.
 set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -setup 35
-set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold 65
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold [expr {60 + $hold_uncertainty}]
 set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -setup 95
-set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold 5
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold $hold_uncertainty
 
 # Scan enable
 if {$constraint_mode eq "func"} {

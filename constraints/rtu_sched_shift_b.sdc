@@ -1,0 +1,3 @@
+# Ray scheduler, scan shift, revision B
+set constraint_revision B
+source [file join [file dirname [info script]] rtu_sched_shift.sdc]

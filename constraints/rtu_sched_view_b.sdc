@@ -1,0 +1,3 @@
+# Ray scheduler, timing views, revision B
+set constraint_revision B
+source [file join [file dirname [info script]] rtu_sched_view.sdc]
