@@ -94,7 +94,11 @@ filled in as they land.
        paths.
      - timing of the routed base at SS and FF with the ECO constraints,
        counting changes against 4% of each level's instances
-     - not run yet: the routed base has not been timed with the ECO constraints
+     - base at commit 239732e, ``make eco-reach``: no top net over 110 ps and no
+       hold miss at 10 ps; a trial repair takes 56 of 173 changes (slice), 52 of
+       601 (top, none over a partition) and 330 of 2,815 (scheduler), but two
+       scheduler clock-tree pins at 82.1 and 80.9 ps at SS are out of the
+       ECO's reach
    * - R8
      - With one pool of request credits, a lane that held back its credits for 30
        cycles let box fetches fill the slice's queue, and a parent fetch

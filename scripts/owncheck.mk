@@ -304,3 +304,6 @@ owncheck-selftest-layout:
 	  $(MAKE) --no-print-directory owncheck-selftest-$$case || failed="$$failed $$case"; done; \
 	if [ -n "$$failed" ]; then echo "owncheck-selftest-layout failed:$$failed"; exit 1; fi; \
 	echo "owncheck-selftest-layout passed: the drop check fails on its bad input"
+
+# Reach of the revision-B ECO on the routed levels
+include scripts/eco_reach.mk
