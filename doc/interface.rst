@@ -286,14 +286,74 @@ Dispatch and completion
 Each transfer on the dispatch port starts one ray, unless the dispatch is
 dropped. A dispatch is dropped, counted in DROP_DISPATCH and never completed
 when its tag is ``RAYS`` or more, when the tag is still in flight, or when its
-start arrival is 3. A tag is in flight from its dispatch until its completion
-has left the scheduler for the completion queue, so a tag may be reused as soon
-as its completion has been taken at the done port. A dispatch that starts at
-(root, from-child) completes as finished without a fetch.
+start arrival is 3. A dispatch that starts at (root, from-child) completes as
+finished without a fetch.
 
 Every ray that is not dropped gives exactly one completion, unless a core
-reset comes first. Completions leave
-in the order the scheduler picks them, which is free among completed rays.
+reset comes first. Completions leave in the order the scheduler picks them,
+which is free among completed rays.
+
+The dispatch queue never holds a dispatch back. From its rise after a core
+reset ``ray_ready`` stays high, so a dispatch can be taken in every cycle, and
+each dispatch is written into the ray table 2 cycles after its transfer, in the
+order of the transfers. Its tag is checked there. A completed ray leaves the
+ray table for the completion queue, one ray per cycle, while that queue has
+room. The queue holds 8 completions, counting the one offered at the done
+port, and a pop there makes room for the next ray 2 cycles later. STATUS
+counts the rays in the ray table, so a completion that waits at the done port
+is no longer counted. A ray written into the table and another leaving it in
+the same cycle are both counted.
+
+On an idle unit the figures below are exact. They count the cycles between the
+core_clk edges at which the two events happen, and contention at the pickers,
+the slices or the completion queue can only add to them. The first offer of a
+completion is the first edge at which ``done_valid`` is high with it, and it is
+taken there when ``done_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - From
+     - To
+     - Cycles
+   * - dispatch transfer
+     - ray written into the ray table
+     - 2
+   * - dispatch transfer, start from-parent or from-sibling at a node that is
+       not culled
+     - first link transfer of the ray
+     - 9
+   * - dispatch transfer, start from-child, one parent fetch before the first
+       box fetch
+     - first link transfer of the ray
+     - 16
+   * - dispatch transfer, start at (root, from-child)
+     - first offer of the completion
+     - 5
+   * - hit-order return that ends the ray
+     - first offer of the completion
+     - 4
+   * - ray leaves the ray table, no other completion waiting
+     - first offer of the completion
+     - 2
+
+Each further parent fetch before the first box fetch adds 7 cycles.
+
+A tag stays in flight until its ray leaves the ray table. A dispatch for the
+tag of a completed ray is therefore taken when it is transferred while that
+ray's completion is offered at the done port (the cycle in which it is taken
+included), at any later time, or up to 3 cycles before the completion is first
+offered. With no other completion waiting, one transferred 4 or more cycles
+before that first offer finds the tag in flight and is dropped. For example, a
+ray dispatched at (root, from-child) at edge 0 is written into the table at
+edge 2, leaves it at edge 3 and is first offered at edge 5, so a second
+dispatch of its tag is dropped at edge 1 and taken from edge 2 on.
+
+While the completion queue is full, completed rays stay in the ray table and
+keep their tags in flight. The tag of a ray whose completion already waits in
+the queue is free, and two completions of one tag leave in the order of their
+dispatches.
 
 Links and hit-order returns
 ===========================
@@ -449,6 +509,10 @@ Where requests meet
        has one fetch outstanding and a lane answers at least 2 cycles after
        the link transfer. A dispatch to a busy tag is dropped. Outside these
        rules the outcome is not specified.
+   * - Tag of a ray
+     - a dispatch and the completion of the tag's ray
+     - The dispatch is taken once the ray has left the ray table, otherwise
+       dropped (see Dispatch and completion).
    * - Completion queue
      - several completed rays
      - One completion per cycle leaves the scheduler. The order among

@@ -246,6 +246,10 @@ module rtu_tb;
   bit dispatched_since_reset [0:TAGS-1];
   bit tag_held [0:TAGS-1];
 
+  // A completion that still waits at the done port while its tag runs a new ray
+  bit sh_queued [0:TAGS-1];
+  logic [DONE_W-1:0] sh_queued_done [0:TAGS-1];
+
   // Scoreboard since the last clear of the unit's counters
   int fetch_count [0:3];
   int drops_expected = 0;
@@ -281,10 +285,28 @@ module rtu_tb;
   int done_stall_percent = 0;
   bit done_hold = 1'b0;
 
-  // Link transfers in order, while logging is on
+  // Cycles from which the driver may offer a dispatch and raise done_ready, and
+  // before which done_ready must fall again (-1: no end)
+  longint offer_from = 0;
+  longint done_from = 0;
+  longint done_until = -1;
+
+  // A dispatch to this busy tag from this cycle on is taken, as its ray is known
+  // to have left the ray table by then
+  int reuse_tag = -1;
+  longint reuse_from = 0;
+
+  // ray_ready is held to be high at every edge outside reset
+  bit ready_watch = 1'b0;
+
+  // Link, dispatch and completion transfers in order, while logging is on
   bit link_logging = 1'b0;
   int link_log_tag [$];
   longint link_log_cycle [$];
+  int dispatch_log_tag [$];
+  longint dispatch_log_cycle [$];
+  int done_log_tag [$];
+  longint done_log_cycle [$];
 
   // Scan shift: port activity is not defined, and taken load beats are only counted
   bit scan_window = 1'b0;
@@ -341,6 +363,8 @@ module rtu_tb;
       link_count[i] = 0;
       dispatched_since_reset[i] = 1'b0;
       tag_held[i] = 1'b0;
+      sh_queued[i] = 1'b0;
+      sh_queued_done[i] = '0;
     end
     for (int i = 0; i < MAX_NODES; i++) begin
       memory[i] = '0;
@@ -471,12 +495,39 @@ module rtu_tb;
   // ------------------------------------------------------------------
   // Transfers
 
+  // A busy tag is free for a new dispatch once its completion has left the ray
+  // table, which the ports show while that completion is offered at the done port.
+  function automatic bit reused(input int tag);
+    bit named;
+    named = (tag == reuse_tag) && (cycle >= reuse_from);
+    if (named) begin
+      reuse_tag = -1;
+    end
+    if (sh_queued[tag] || !sh_final[tag]) begin
+      if (named) begin
+        bench_error($sformatf("tag %0d is taken for reuse, but its ray has no completion due",
+                              tag));
+      end
+      return 1'b0;
+    end
+    return named || (done_valid === 1'b1 && int'(done_data[DONE_TAG_LSB +: TAG_W]) == tag);
+  endfunction
+
   function automatic void on_dispatch(input logic [RAY_W-1:0] word, input int row,
                                       input bit fresh, input bit checked);
     int tag;
     tag = int'(ray_tag(word));
     if (first_dispatch_cycle == 0) begin
       first_dispatch_cycle = cycle;
+    end
+    if (link_logging) begin
+      dispatch_log_tag.push_back(tag);
+      dispatch_log_cycle.push_back(cycle);
+    end
+    if (tag < RAYS && sh_busy[tag] && ray_arrival(word) != 2'd3 && reused(tag)) begin
+      sh_queued[tag] = 1'b1;
+      sh_queued_done[tag] = sh_done[tag];
+      sh_busy[tag] = 1'b0;
     end
     if (tag >= RAYS || sh_busy[tag] || ray_arrival(word) == 2'd3) begin
       drops_expected++;
@@ -616,6 +667,20 @@ module rtu_tb;
     tag = int'(word[DONE_TAG_LSB +: TAG_W]);
     completions++;
     done_count[tag]++;
+    if (link_logging) begin
+      done_log_tag.push_back(tag);
+      done_log_cycle.push_back(cycle);
+    end
+    if (sh_queued[tag]) begin
+      if (word !== sh_queued_done[tag]) begin
+        bench_error($sformatf("completion %s, expected %s of the tag's earlier ray",
+                              done_text(word), done_text(sh_queued_done[tag])));
+      end
+      sh_queued[tag] = 1'b0;
+      in_flight--;
+      rays_ended++;
+      return;
+    end
     if (!sh_busy[tag]) begin
       bench_error($sformatf("completion %s for a tag with no ray in flight", done_text(word)));
       return;
@@ -678,6 +743,10 @@ module rtu_tb;
       sh_final[tag] = 1'b0;
       dispatched_since_reset[tag] = 1'b0;
       tag_held[tag] = 1'b0;
+      if (sh_queued[tag]) begin
+        rays_lost++;
+      end
+      sh_queued[tag] = 1'b0;
     end
     in_flight = 0;
     for (int i = job_word.size() - 1; i >= 0; i--) begin
@@ -781,6 +850,9 @@ module rtu_tb;
     prev_done_ready = done_ready;
     prev_done_data = done_data;
 
+    if (ready_watch && ray_ready !== 1'b1) begin
+      bench_error("ray_ready low outside reset");
+    end
     if (ray_valid && ray_ready === 1'b1) begin
       on_dispatch(ray_data, present_row, present_fresh, present_checked);
       ray_taken++;
@@ -866,12 +938,12 @@ module rtu_tb;
       present_valid = 1'b0;
     end
     ray_taken_seen = ray_taken;
-    if (!present_valid) begin
+    if (!present_valid && cycle >= offer_from) begin
       offer_next();
     end
     ray_valid = present_valid;
     ray_data = present_word;
-    done_ready = !done_hold
+    done_ready = !done_hold && cycle >= done_from && (done_until < 0 || cycle < done_until)
                  && ((done_stall_percent == 0) || ($urandom_range(99) >= done_stall_percent));
   end
 
@@ -2203,14 +2275,18 @@ module rtu_tb;
   // A ray that completes on the answer is sent at the edge after the update,
   // which is cycle 0 of the completion credit loop, and is taken at the done
   // port two edges later: 6 + 1 + 1 + 2 = 10 cycles after its last link.
-  // No cycle figure is given for the dispatch queue, so the dispatch to the
-  // first link transfer is only held equal over every slice and tag.
+  // A dispatch passes the pin register (edge 0) and the scheduler's dispatch
+  // register (1) and is written into the ray table (2), so the ray issues at
+  // edge 3. A ray that starts at (root, from-child) completes at edge 2 instead
+  // and is taken at the done port at edge 5.
 
   localparam int ISSUE_TO_LINK = 6;
   localparam int PARENT_LOOP = 7;
   localparam int BOX_LOOP = LANE_LATENCY + 2 + ISSUE_TO_LINK;
   localparam int CLIMB_LOOP = LANE_LATENCY + 2 + PARENT_LOOP + ISSUE_TO_LINK;
   localparam int ANSWER_TO_DONE = LANE_LATENCY + 4;
+  localparam int DISPATCH_TO_LINK = 9;
+  localparam int DISPATCH_TO_DONE = 5;
 
   // Figures as measured on the first ray of each kind
   int dispatch_figure = -1;
@@ -2252,6 +2328,176 @@ module rtu_tb;
     end
   endtask
 
+  // A ray that finishes at dispatch; spent tells its completions apart
+  function automatic logic [RAY_W-1:0] root_ray(input int tag, input int spent);
+    return make_ray(tag, 0, 0, climb_root(0), climb_root(0), int'(ARRIVE_CHILD), 255, 0, spent);
+  endfunction
+
+  task automatic start_log();
+    link_log_tag.delete();
+    link_log_cycle.delete();
+    dispatch_log_tag.delete();
+    dispatch_log_cycle.delete();
+    done_log_tag.delete();
+    done_log_cycle.delete();
+    link_logging = 1'b1;
+  endtask
+
+  task automatic expect_log(input string what, input string kind, input int tags [$],
+                            input longint cycles [$], input int expected_tags [$],
+                            input longint expected_cycles [$]);
+    if (tags != expected_tags || cycles != expected_cycles) begin
+      bench_error($sformatf("%s: %s transfers of tags %p in cycles %p, expected %p in %p", what,
+                            kind, tags, cycles, expected_tags, expected_cycles));
+    end
+  endtask
+
+  // A new ray on a tag whose completion waits at the done port, dispatched one
+  // cycle before that completion is taken, in the same cycle, and one cycle after
+  task automatic reuse_same_cycle();
+    int tag;
+    longint start;
+    string what;
+    for (int shift = -1; shift <= 1; shift++) begin
+      tag = 20 + shift;
+      what = $sformatf("tag %0d dispatched %0d cycles after its completion is taken", tag, shift);
+      done_hold = 1'b1;
+      push_job(root_ray(tag, 1), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+      wait_until_dispatched(20);
+      wait_cycles(DISPATCH_TO_DONE + 2);
+      if (done_valid !== 1'b1 || int'(done_data[DONE_TAG_LSB +: TAG_W]) != tag) begin
+        bench_error($sformatf("%s: completion not offered", what));
+      end
+
+      start = cycle + 3;
+      offer_from = start + shift;
+      done_from = start;
+      start_log();
+      push_job(make_ray(tag, 0, 0, hit_node(tag % 4), hit_node(tag % 4), int'(ARRIVE_PARENT), 255,
+                        0, 0), 0, tag, 1'b1, 1'b0, 1'b0, -1);
+      done_hold = 1'b0;
+      wait_idle(500, what);
+      link_logging = 1'b0;
+      offer_from = 0;
+      done_from = 0;
+      expect_log(what, "dispatch", dispatch_log_tag, dispatch_log_cycle, '{tag}, '{start + shift});
+      expect_log(what, "completion", done_log_tag, done_log_cycle, '{tag, tag},
+                 '{start, start + shift + DISPATCH_TO_LINK + 2 * BOX_LOOP + ANSWER_TO_DONE});
+    end
+  endtask
+
+  // A ray that finishes at dispatch leaves the ray table at edge 3, so a second
+  // dispatch of its tag is dropped one cycle later and taken two cycles later.
+  task automatic reuse_window();
+    int tag;
+    int other;
+    longint start;
+    string what;
+    tag = 30;
+    other = 31;
+
+    what = "tag dispatched again one cycle later";
+    start = cycle + 3;
+    offer_from = start;
+    start_log();
+    push_job(root_ray(tag, 2), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+    push_job(root_ray(tag, 3), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+    wait_idle(200, what);
+    link_logging = 1'b0;
+    expect_log(what, "dispatch", dispatch_log_tag, dispatch_log_cycle, '{tag, tag},
+               '{start, start + 1});
+    expect_log(what, "completion", done_log_tag, done_log_cycle, '{tag},
+               '{start + DISPATCH_TO_DONE});
+
+    what = "tag dispatched again two cycles later";
+    start = cycle + 3;
+    offer_from = start;
+    reuse_tag = tag;
+    start_log();
+    push_job(root_ray(tag, 4), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+    push_job(root_ray(other, 4), -1, other, 1'b1, 1'b0, 1'b0, -1);
+    push_job(root_ray(tag, 5), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+    wait_idle(200, what);
+    link_logging = 1'b0;
+    offer_from = 0;
+    expect_log(what, "dispatch", dispatch_log_tag, dispatch_log_cycle, '{tag, other, tag},
+               '{start, start + 1, start + 2});
+    expect_log(what, "completion", done_log_tag, done_log_cycle, '{tag, other, tag},
+               '{start + DISPATCH_TO_DONE, start + 1 + DISPATCH_TO_DONE,
+                 start + 2 + DISPATCH_TO_DONE});
+  endtask
+
+  // With the completion queue full, a completed ray stays in the ray table and
+  // keeps its tag until 2 cycles after a pop, while a tag whose completion
+  // waits in the queue is free.
+  task automatic reuse_full_queue();
+    logic [31:0] data;
+    longint start;
+    int runs [0:TAGS-1];
+    string what;
+    for (int tag = 40; tag <= 48; tag++) begin
+      runs[tag] = done_count[tag];
+    end
+    done_hold = 1'b1;
+    for (int tag = 40; tag < 40 + DONE_QUEUE_ENTRIES; tag++) begin
+      push_job(root_ray(tag, 6), -1, tag, 1'b1, 1'b0, 1'b0, -1);
+    end
+    push_job(root_ray(48, 6), -1, 48, 1'b1, 1'b0, 1'b0, -1);
+    wait_until_dispatched(40);
+    wait_cycles(10);
+    push_job(root_ray(48, 7), -1, 48, 1'b1, 1'b0, 1'b0, -1);
+    wait_until_dispatched(20);
+    wait_cycles(10);
+    reg_read(REG_STATUS, data);
+    if (data[7:0] != 8'd1) begin
+      bench_error($sformatf("full completion queue: STATUS gives %0d rays in flight, expected 1",
+                            data[7:0]));
+    end
+
+    // One pop, and tag 48 dispatched in that cycle and in the next
+    what = "tag held by a full completion queue";
+    start = cycle + 3;
+    offer_from = start;
+    done_from = start;
+    done_until = start + 1;
+    reuse_tag = 48;
+    reuse_from = start + 1;
+    start_log();
+    push_job(root_ray(48, 8), -1, 48, 1'b1, 1'b0, 1'b0, -1);
+    push_job(root_ray(48, 9), -1, 48, 1'b1, 1'b0, 1'b0, -1);
+    done_hold = 1'b0;
+    wait_until_dispatched(20);
+    wait_cycles(10);
+    link_logging = 1'b0;
+    expect_log(what, "dispatch", dispatch_log_tag, dispatch_log_cycle, '{48, 48},
+               '{start, start + 1});
+    expect_log(what, "completion", done_log_tag, done_log_cycle, '{40}, '{start});
+
+    reuse_tag = 47;
+    reuse_from = 0;
+    push_job(root_ray(47, 7), -1, 47, 1'b1, 1'b0, 1'b0, -1);
+    wait_until_dispatched(20);
+    wait_cycles(10);
+    reg_read(REG_STATUS, data);
+    if (data[7:0] != 8'd2) begin
+      bench_error($sformatf("full completion queue: STATUS gives %0d rays in flight, expected 2",
+                            data[7:0]));
+    end
+    if (reuse_tag != -1) begin
+      bench_error("full completion queue: tag 47 not dispatched while its completion waits");
+    end
+    offer_from = 0;
+    done_from = 0;
+    done_until = -1;
+    wait_idle(300, "full completion queue");
+    for (int tag = 40; tag <= 48; tag++) begin
+      if (done_count[tag] != runs[tag] + (tag >= 47 ? 2 : 1)) begin
+        bench_error($sformatf("full completion queue: tag %0d completed %0d times", tag,
+                              done_count[tag] - runs[tag]));
+      end
+    end
+  endtask
+
   task automatic run_latency();
     int tag;
     longint dispatched;
@@ -2260,6 +2506,7 @@ module rtu_tb;
     string what;
 
     power_up();
+    ready_watch = 1'b1;
     build_directed_scene();
     clear_counters();
 
@@ -2276,7 +2523,7 @@ module rtu_tb;
           box_figure = at[1] - at[0];
           done_figure = completed - at[2];
         end
-        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, dispatch_figure);
+        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, DISPATCH_TO_LINK);
         expect_latency({what, ": link to link on a hit"}, at[1] - at[0], BOX_LOOP);
         expect_latency({what, ": link to link on a miss to the sibling"}, at[2] - at[1], BOX_LOOP);
         expect_latency({what, ": last link to completion"}, completed - at[2], ANSWER_TO_DONE);
@@ -2288,12 +2535,30 @@ module rtu_tb;
         if (climb_figure < 0) begin
           climb_figure = at[1] - at[0];
         end
-        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, dispatch_figure);
+        expect_latency({what, ": dispatch to link"}, at[0] - dispatched, DISPATCH_TO_LINK);
         expect_latency({what, ": link to link through a parent fetch"}, at[1] - at[0],
                        CLIMB_LOOP);
         expect_latency({what, ": last link to completion"}, completed - at[1], ANSWER_TO_DONE);
+
+        // Parent fetch first, then the sibling missed, finished at the root
+        what = $sformatf("slice %0d tag %0d start from a child", k, tag);
+        time_ray(make_ray(tag, 0, 0, climb_root(k), climb_parent(k), int'(ARRIVE_CHILD), 255, 0,
+                          0), -1, 1, what, dispatched, at, completed);
+        expect_latency({what, ": dispatch to link"}, at[0] - dispatched,
+                       DISPATCH_TO_LINK + PARENT_LOOP);
+        expect_latency({what, ": last link to completion"}, completed - at[0], ANSWER_TO_DONE);
+
+        // Finished at dispatch
+        what = $sformatf("slice %0d tag %0d start at the root", k, tag);
+        time_ray(root_ray(tag, 0), -1, 0, what, dispatched, at, completed);
+        expect_latency({what, ": dispatch to completion"}, completed - dispatched,
+                       DISPATCH_TO_DONE);
       end
     end
+    reuse_same_cycle();
+    reuse_window();
+    reuse_full_queue();
+    ready_watch = 1'b0;
     check_counters("latency");
     $display("FIGURE dispatch_to_link_cycles %0d", dispatch_figure);
     $display("FIGURE box_loop_cycles %0d", box_figure);
