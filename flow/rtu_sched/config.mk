@@ -35,6 +35,11 @@ export SCAN_BAND_ROWS = 10
 # Clock tree. The SDC is read again once the tree is built, so that the port
 # budgets count from the registers' mean arrival, and timing is repaired then.
 export FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_sched_flow.sdc
+# The gated groups of the ray table spread over the whole block, and each
+# gate's first buffer drove leaf buffers up to 91 um away, which read 73 to
+# 79.8 ps at SS once extracted. No tree wire runs longer than 50 um here, so
+# those branches get a buffer on the way.
+override export CTS_ARGS += -distance_between_buffers 50
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps over the 5 ps uncertainty: 5 ps for the ECO
@@ -48,12 +53,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_options.tcl
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
-# Last repairs on the routed database (flow/scripts/eco.tcl). One gated
-# branch of the tree reached 80.7 ps at clkbuf_2_1__f__008244_/A at the slow
-# corner, over the 80 ps that the clock trees are built to; its driver is
-# made stronger until every tree pin has 2 ps in hand. The stronger drivers
-# move their branches' arrivals, which took fast-corner hold from +6.0 to
-# -0.2 ps, so hold is repaired after them to 5 ps over the uncertainty.
+# Last repairs on the routed database (flow/scripts/eco.tcl). A tree driver
+# is made stronger where a pin of its net reads over 74 ps at the slow
+# corner, which keeps the room that the ECO revision needs under 80 ps, and
+# hold is then repaired to 5 ps over the uncertainty. Since the tree's wires
+# are held to 50 um neither step finds work here.
 export ECO_STEPS = clock_drive hold
-export ECO_CLOCK_SLEW_PS = 78
+export ECO_CLOCK_SLEW_PS = 74
 export ECO_HOLD_MARGIN = 5
