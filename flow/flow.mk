@@ -310,14 +310,16 @@ route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
 
 # Whole sign-off of every level from its final layout, partitions first: the
 # top's run needs theirs to have passed on the same GDS. One run at a time.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(call flow_final_done,$(level)) \
   $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
-  signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(level)))
+  signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)))
 
 signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rtu_top
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top
 
 .PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))
 signoff: signoff-rtu_top
