@@ -122,3 +122,193 @@ the chain of each bit listed in *Molfetta-RTU interfaces*. scan_en is held at
 1 through shift and at 0 in functional mode. Shift runs at 100 MHz on both
 clocks. The chain lengths come with each level's netlist. Shift does not write
 the SRAMs, so a loaded scene survives it.
+
+
+Hand-off
+========
+
+Every level is handed off in both revisions: revision A from its final
+database and revision B from the B-stepping ECO's database. ``make handoff``
+builds both, and ``make handoff-a`` or ``make handoff-b`` one of them, into
+``build/handoff/A`` and ``build/handoff/B``, with a folder for each level.
+The files are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Made from
+   * - ``LEVEL.gds``
+     - layout (the top's holds the partitions' own)
+     - the final GDS
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, and every layer used blocked
+     - the views rule (partitions) or a session at the slow corner (top)
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing view at SS, TT and FF (libraries ``LEVEL_slow``,
+       ``LEVEL_typical``, ``LEVEL_fast``)
+     - the views rule (partitions) or a session a corner (top)
+   * - ``LEVEL.v``
+     - gate netlist, without taps and fill
+     - the final netlist
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics
+     - one extraction, copied under each corner's name
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+     - written by the timer on the final database
+   * - ``MANIFEST.txt`` (one a revision)
+     - every file with its SHA-256, the commit, and the database of each level
+     - written on every call
+
+Each timing view is written in a session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output. It comes from the
+functional mode without ``set_driving_cell``, because the model would
+otherwise count the port driver into every arc. The partitions' views are the
+ones the top was built with. The top's view comes from its
+handed-off functional SDC with the driver lines taken out. Its outputs
+s_axi_bresp[1:0] are constant and have no timing arc.
+
+The PDK has one set of extraction rules, so the three SPEF files of a level
+are the same extraction, and only the Liberty differs between corners. The
+PDK's SRAM (fakeram_256x128) is an abstract without layout, so its cell is
+empty in the slice's and the top's GDS.
+
+Each SDC is what the timer holds after reading the project's mode file on the
+routed layout, with both sign-off corners and the extracted wires loaded. It
+needs none of the project's scripts. The port delays count from the
+registers' mean clock arrival, so every one names a register clock pin near
+that mean as its ``-reference_pin``, for example
+``u_dispatch.pin_data[60]$_DFF_P_/CLK`` for core_clk at the top in revision
+A. A timer that reads the SDC must support ``-reference_pin``, and the
+register must stay in the netlist.
+
+A level's files are built again when the content of its inputs changes: the
+final files, the partitions' views, the mode files and the hand-off scripts.
+Revision A takes about a minute for all three levels, and a call without
+changes only hashes the inputs. A missing input fails the build, and the
+message names it.
+
+Revisions
+---------
+
+Revision B reads each level's ECO database and the partitions' revision-B
+views, and the top's B views are timed on the partitions' B Liberty. Its
+constraints come from the ``_b`` mode files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A
+     - B
+   * - Hold uncertainty (ps)
+     - 5
+     - 10
+   * - Hold uncertainty core_clk to axi_clk (ps)
+     - 65
+     - 70
+   * - Data transition, partitions (ps)
+     - 150
+     - 110
+   * - Data transition, top (ps)
+     - 110
+     - 110
+   * - Clock transition (ps)
+     - 80
+     - 80
+
+The clock tree, macros, pins and outline are frozen, so both revisions share
+one abstract per level. The hand-off compares every B abstract with A's and
+fails if they differ. The netlists, SPEF and Liberty differ by the ECO's hold
+and slew buffers and resized cells, at most 4% of each level's instances.
+
+What the integrator must keep
+-----------------------------
+
+The top has two clocks. core_clk runs at 850 MHz (1,176 ps). axi_clk runs
+at 425 MHz, divided by 2 from the core_clk source outside the unit, and every
+path between the two is timed (see Clocks above for the 0 to 60 ps window).
+There are no false or multicycle paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - core_clk / axi_clk
+   * - func
+     - held at 0
+     - 850 / 425 MHz
+   * - shift
+     - held at 1
+     - 100 / 100 MHz, in phase
+
+The port budgets below are the share of the period that the chip takes
+outside the unit, for inputs and outputs alike. Minimum delays are 0. Inputs
+are modelled as driven by BUFx2_ASAP7_75t_R and every output carries 5 fF.
+Scan shift keeps the same shares of its 10 ns period. The partitions' own
+budgets are given in *Constraints*, section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - func (ps)
+   * - link*, hit*
+     - core_clk
+     - 40%
+     - 470
+   * - ray_*, done_*
+     - core_clk
+     - 45%
+     - 529
+   * - load_*
+     - core_clk
+     - 50%
+     - 588
+   * - s_axi_*
+     - axi_clk
+     - 50%
+     - 1,176
+   * - core_rst_n (input)
+     - core_clk
+     - 25%
+     - 294
+   * - axi_rst_n (input)
+     - axi_clk
+     - 25%
+     - 588
+   * - scan_en, scan_in[7:1], scan_out[7:1]
+     - core_clk
+     - 40%
+     - 470
+   * - scan_in[0], scan_out[0]
+     - axi_clk
+     - 40%
+     - 941
+
+What was checked
+----------------
+
+The hand-off reads every file back before it finishes. In the layout tool
+each netlist links on the PDK's cells (the top on its partitions' hand-off
+LEF and Liberty). In each mode the SDC then reads without the project's
+scripts, every query in it matches an object, and no endpoint is left
+unconstrained. Each SPEF annotates every driver and names no object that the
+netlist lacks. The LEF and each Liberty carry exactly the netlist's ports.
+KLayout finds one top cell in each GDS, of the size that the LEF gives, with
+every cell drawn but the SRAM. The check also prints setup and hold WNS from
+the netlist, SDC and SPEF alone, for comparison with the flow's routed timing.
+
+The hand-off runs no DRC, LVS, simulation or equivalence check on these
+files. Those are sign-off's, on the same final databases. The top's abstract
+and timing view have not been used by a parent, and the top's timing view has
+not been compared with flat timing.
+
+Revision A was handed off in full. Of revision B only the slice was built and
+read back, from a trial database of the ECO, because the scheduler's and the
+top's ECO databases had not been written yet.
