@@ -828,6 +828,21 @@ to axi_clk the setup uncertainty stays 35 ps and the hold uncertainty grows to
 hold uncertainty stays 5 ps.
 
 
+ECO revision
+============
+
+Revision B is built as an ECO on each level's routed base, which stays
+frozen, and the requirements allow existing cells to move only locally. We
+take that as at most 5 um from a cell's place in the base, measured along x
+plus y, which is about 18 rows of 0.27 um. Only new and resized cells are
+legalised, with the rest locked, so the cells that move are resized ones that
+outgrow their sites. 5 um of M2 adds under 1 fF, about one more gate input,
+so a moved cell's nets keep their routes nearby and its drivers lose at most
+a few picoseconds. The ECO's repairs also aim to keep each partition's port
+paths no slower than in the base, because the top was closed against the
+base's views. The flow's ECO stage stops when a move exceeds the bound or
+when the changes exceed 4% of a level's placed cells.
+
 Departures from the first plan
 ==============================
 
