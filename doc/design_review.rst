@@ -170,7 +170,12 @@ filled in as they land.
        and axi_clk, and the 110 ps slew stands in the ECO constraints and the
        project's own check.
      - an ECO sign-off run whose constraints keep 5 ps or 150 ps must fail
-     - not run yet: no ECO yet
+     - The slice's revision-B configuration run on the revision-B layout
+       with the base constraints fails sdc at ``uncertainty/func`` and
+       ``uncertainty/shift`` (core_clk hold 0.005 ns, at least 0.01). With
+       10 ps hold and 150 ps data transition the same run passes sdc and
+       electrical, so sign-off does not catch the slew, and the 110 ps
+       figure must be held by the project's own revision-B slew check.
    * - S1
      - The load stream has no defined start index, so a second scene, or a
        reload after a reset, could land at the wrong nodes.
