@@ -62,6 +62,10 @@ Checks and limits
      - Static drop of the top on VDD and VSS at sign-off's power, fed at the
        bumps, with each partition's current drawn along its M6 straps
      - 2% of 0.7 V (14 mV), the top's share of the 3% per rail
+   * - ``data_slew`` (revision B only)
+     - Slew at every pin off the clock trees, each level, corner and mode,
+       on extracted parasitics
+     - 110 ps (specification, ECO revision)
 
 
 How to run
@@ -92,12 +96,19 @@ How to run
      - ``ir_partitions``, 2 sessions (VDD and VSS) on the top's DEF
        (``OWNCHECK_IR_DEF``), with sign-off's power (``OWNCHECK_IR_POWER``,
        ``OWNCHECK_IR_PARTITION_RUNS``); it needs ``OWNCHECK_STAGE=6_final``
+   * - ``make owncheck-data-slew``
+     - ``data_slew``, 12 sessions (three levels, two corners, two modes); part
+       of ``make owncheck`` for revision B only
    * - ``make owncheck-selftest``
      - every script on its bad input in ``tests/owncheck``, and passes only
        when each fails with its expected message
+   * - ``make owncheck-selftest-layout``
+     - the drop and data slew checks on their bad inputs, which need the
+       final layouts and sign-off's power
 
-Results and logs go to ``build/owncheck/STAGE``. Each check prints a line per
-level or session and a closing line, for example::
+Results and logs go to ``build/owncheck/STAGE``, or to
+``build/owncheck/B/STAGE`` for revision B. Each check prints a line per level
+or session and a closing line, for example::
 
     slvt_share: PASS worst 10.2% SLVT (rtu_sched), limit 25%
 
@@ -288,6 +299,37 @@ V8      6.3 ohm a cut         ``setRC.tcl``
 ======  ====================  =========================================
 
 
+Revision B
+==========
+
+``OWNCHECK_REVISION=B`` runs the same checks with the same limits on
+revision B, the ECO with 10 ps hold uncertainty and 110 ps data transition.
+Revision B has final databases only, so its stage is ``6_final``. Each level
+is read from the flow variant ``revb``, the top with the partitions' views in
+``build/flow/<partition>/views_revb``, and every mode with its revision-B
+constraints (``rtu_top_func_b.sdc`` and so on). The drop check takes its
+power from sign-off's revision-B runs, ``build/signoff/rtu_top-b`` for the
+top's table and ``build/signoff/<partition>-b/report.json`` for each
+partition, and fails until those runs exist. Revision A, the default, reads
+the base's databases as described above.
+
+Revision B also runs ``data_slew``. ``scripts/data_slew.tcl`` reads one level
+at one corner and mode, as the clock slew check does, but only with the
+flow's extracted SPEF, and a session fails when the SPEF leaves a driver
+unannotated. It reads the slew at every pin and port that no clock reaches,
+the worse of rise and fall, and holds it to 110 ps. The limit comes from make
+and never from the SDC, so a layout timed against constraints that still say
+150 ps is caught. Both modes hold scan_en constant, which leaves the scan
+enable tree with no slew at all. We read the pins that show zero again with
+the case analysis lifted, and only tie cell outputs stay at zero. The base
+need not meet 110 ps, so revision A's set leaves the check out.
+
+Its bad input is the base's final scheduler at SS in the functional mode,
+with the base's constraints (150 ps). It has 32 data pins on 11 nets over
+110 ps, the worst 135.3 ps at ``rebuffer1576/A``. It needs that layout, so
+``make owncheck-selftest-layout`` runs it and continuous integration does not.
+
+
 Bad inputs
 ==========
 
@@ -319,6 +361,10 @@ Bad inputs
        (``OWNCHECK_IR_FINAL_DEF``) and sign-off's power
      - the top fed from a single bump of each net at the south-west corner
      - ``ir_partitions VDD: FAIL worst`` (1033 mV)
+   * - the base's final scheduler and its SPEF, with
+       ``rtu_sched_func.sdc``
+     - 32 data pins over 110 ps at SS, under constraints that allow 150 ps
+     - ``FAIL worst`` (135.3 ps)
 
 
 Latest figures
@@ -485,11 +531,63 @@ runs of the clean-clone rebuild in ``build/signoff/rtu_slice`` and
      - pass
 
 
+Final layouts of revision B
+---------------------------
+
+``make owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B`` on the
+revision-B databases of every level gives the figures below. Sign-off's
+revision-B runs had not written their power yet, so the drop check could not
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure at ``6_final``, revision B
+     - Result
+   * - ``scan_shift``
+     - 8 chains at the top with 14,220 scan flops, the longest 4,092
+     - pass
+   * - ``reset_four_state``
+     - 896 samples of 14 control outputs known on the RTL, the synthesized
+       and the final netlists
+     - pass
+   * - ``slvt_share``
+     - 7.1% at most (scheduler)
+     - pass
+   * - ``hold_buffer_area``
+     - 6.80% at most (slice, 521 buffers)
+     - pass
+   * - ``utilization``
+     - both partitions against the plan
+     - pass
+   * - ``total_cells``
+     - 103,981 (top 15,062, scheduler 71,463, four slices of 4,364), 5.5%
+       under 110,000
+     - pass
+   * - ``clock_path_slew``
+     - worst 64.8 ps at SS in the scheduler; slice 60.5 ps, top 62.7 ps
+     - pass
+   * - ``flat_timing``
+     - setup +14.2 ps (slow, func), hold +5.1 ps (fast, func), both inside
+       u_sched
+     - pass
+   * - ``data_slew``
+     - worst 95.3 ps at SS in the scheduler (an age flop's SI); slice
+       88.1 ps, top 86.4 ps; the base's scheduler reads 135.3 ps
+     - pass
+   * - ``ir_partitions``
+     - inputs missing: the power of ``rtu_top-b``, ``rtu_slice-b`` and
+       ``rtu_sched-b``
+     - fail
+
+
 Not covered
 ===========
 
-* The clock slew and flat timing checks read the flow's single SPEF at both
-  corners. Sign-off extracts each corner with its own RC.
+* The clock slew, data slew and flat timing checks read the flow's single
+  SPEF at both corners. Sign-off extracts each corner with its own RC.
 * Figures that rest on the SRAM's timing use its typical view with a 10%
   derate and are estimates.
 * The drop check draws each partition's total evenly along its straps. The
@@ -504,5 +602,9 @@ Not covered
   the current sideways between stacks, so the top's figure errs high there.
   Whether a partition's own run counts the current that the top's grid sends
   through it is not known.
+* The data slew check sees each partition at the top through its Liberty
+  view. Nets inside a partition are judged in the partition's own sessions,
+  so its port nets there see the boundary that its constraints set, not the
+  top's wires and drivers.
 * The reset check covers both resets together from time zero. Each reset alone
   and resets in mid-traffic are the testbench's runs.

@@ -2,13 +2,28 @@
 #
 # They read every level at the layout stage OWNCHECK_STAGE: 3_place (the
 # placed databases) by default, or 6_final once the flow has written the final
-# ones. doc/owncheck.rst describes each check and its limit. The tools they
-# run on are named in tools/owncheck.mk.
+# ones. OWNCHECK_REVISION=B reads revision B, which has final databases only.
+# doc/owncheck.rst describes each check and its limit. The tools they run on
+# are named in tools/owncheck.mk.
 
-OWNCHECK_STAGE ?= 3_place
+OWNCHECK_REVISION ?= A
+owncheck_revision_b := $(filter B,$(OWNCHECK_REVISION))
+OWNCHECK_STAGE ?= $(if $(owncheck_revision_b),6_final,3_place)
 OWNCHECK_LEVELS := rtu_slice rtu_sched rtu_top
 OWNCHECK_PARTITIONS := rtu_slice rtu_sched
-OWNCHECK_WORK = $(BUILD)/owncheck/$(OWNCHECK_STAGE)
+
+ifeq ($(filter A B,$(OWNCHECK_REVISION)),)
+$(error OWNCHECK_REVISION is A or B, not $(OWNCHECK_REVISION))
+endif
+ifneq ($(owncheck_revision_b),)
+ifneq ($(OWNCHECK_STAGE),6_final)
+$(error revision B has final databases only, so it needs OWNCHECK_STAGE=6_final)
+endif
+endif
+
+# Revision B keeps its results apart from the base's
+OWNCHECK_WORK = $(BUILD)/owncheck/$(if $(owncheck_revision_b),B/)$(OWNCHECK_STAGE)
+owncheck_scope := $(OWNCHECK_STAGE)$(if $(owncheck_revision_b), (revision B))
 OWNCHECK_CORNERS := slow fast
 OWNCHECK_MODES := func shift
 
@@ -25,7 +40,8 @@ owncheck_chains_rtu_top := 8
 
 # Databases, netlists and parasitics of a level at the stage. A corner's own
 # parasitics (STAGE_slow.spef) are taken where the flow writes them.
-owncheck_base = build/flow/$(1)/results/asap7/$(1)/$(if $(filter 6_final,$(OWNCHECK_STAGE)),$(call flow_final_variant,$(1)),base)
+owncheck_variant = $(if $(owncheck_revision_b),revb,$(if $(filter 6_final,$(OWNCHECK_STAGE)),$(call flow_final_variant,$(1)),base))
+owncheck_base = build/flow/$(1)/results/asap7/$(1)/$(call owncheck_variant,$(1))
 owncheck_db = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).odb
 owncheck_netlist = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).v
 owncheck_spef = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).spef
@@ -34,6 +50,10 @@ owncheck_routed := $(filter 5_% 6_%,$(OWNCHECK_STAGE))
 owncheck_level_netlists = $(call owncheck_netlist,$(1)) \
   $(if $(filter rtu_top,$(1)),$(foreach part,$(OWNCHECK_PARTITIONS),$(call owncheck_netlist,$(part))))
 owncheck_macro_model := tb/models/fakeram_256x128.sv
+
+# Partition views and mode constraints of the revision. $(1) level, $(2) mode
+owncheck_views = build/flow/$(1)/$(if $(owncheck_revision_b),views_revb,views)
+owncheck_sdc = constraints/$(1)_$(2)$(if $(owncheck_revision_b),_b).sdc
 
 # Liberty at a corner: the kit's three threshold voltages, the SRAM's typical
 # view, and at the top the partitions' views. $(1) level, $(2) corner
@@ -45,24 +65,29 @@ owncheck_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(owncheck_platform)/l
   SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
   $(owncheck_platform)/lib/NLDM/fakeram_256x128.lib
 owncheck_libs = $(call owncheck_kit_libs,$(owncheck_kit_corner_$(2))) \
-  $(if $(filter rtu_top,$(1)),$(foreach part,$(OWNCHECK_PARTITIONS),build/flow/$(part)/views/$(part)_$(2).lib))
+  $(if $(filter rtu_top,$(1)),$(foreach part,$(OWNCHECK_PARTITIONS),$(call owncheck_views,$(part))/$(part)_$(2).lib))
 owncheck_lefs = $(owncheck_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(owncheck_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: owncheck owncheck-selftest owncheck-census owncheck-force owncheck-scan-shift owncheck-reset \
   owncheck-slvt owncheck-hold-buffers owncheck-utilization owncheck-total-cells owncheck-clock-slew \
-  owncheck-flat-timing
+  owncheck-flat-timing owncheck-data-slew
 owncheck-force:
 
 # Every check runs, and any failure fails the whole
 owncheck_targets := owncheck-scan-shift owncheck-reset owncheck-slvt owncheck-hold-buffers \
   owncheck-utilization owncheck-total-cells owncheck-clock-slew owncheck-flat-timing owncheck-ir-partitions
 
+# Revision B's 110 ps data transition, which the base does not have to meet
+ifeq ($(OWNCHECK_REVISION),B)
+owncheck_targets += owncheck-data-slew
+endif
+
 owncheck:
 	@failed=""; \
 	for check in $(owncheck_targets); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "owncheck at $(OWNCHECK_STAGE) failed:$$failed"; exit 1; fi; \
-	echo "owncheck at $(OWNCHECK_STAGE) passed"
+	if [ -n "$$failed" ]; then echo "owncheck at $(owncheck_scope) failed:$$failed"; exit 1; fi; \
+	echo "owncheck at $(owncheck_scope) passed"
 
 # Scan shift through every chain of each level
 owncheck_scan_log = $(OWNCHECK_WORK)/scan_shift/$(1).log
@@ -138,7 +163,7 @@ owncheck_slew_log = $(OWNCHECK_WORK)/clock_path_slew/$(subst :,_,$(1)).log
 # $(1) level, $(2) corner, $(3) mode, $(4) log
 define owncheck_slew_session
 SLEW_LABEL="$(1), $(2), $(3)" SLEW_LIMIT_PS=$(OWNCHECK_CLOCK_SLEW_PS) SLEW_DB=$(call owncheck_db,$(1)) \
-  SLEW_LIBS="$(call owncheck_libs,$(1),$(2))" SLEW_SDC=constraints/$(1)_$(3).sdc SLEW_LEFS="" \
+  SLEW_LIBS="$(call owncheck_libs,$(1),$(2))" SLEW_SDC=$(call owncheck_sdc,$(1),$(3)) SLEW_LEFS="" \
   SLEW_SPEF="$(if $(owncheck_routed),$(call owncheck_corner_spef,$(1),$(2)))" SLEW_RC=$(owncheck_platform)/setRC.tcl \
   $(OWNCHECK_TCL) scripts/clock_slew.tcl > $(4) 2>&1;
 endef
@@ -150,6 +175,32 @@ owncheck-clock-slew:
 	@python3 scripts/session_verdict.py clock_path_slew $(foreach run,$(owncheck_slew_runs),$(call owncheck_slew_log,$(run))) \
 	  --figure 'worst slew in ps:max:worst ([-0-9.]+) ps'
 
+# Data slew at every pin off the clock trees, each level, corner and mode, on
+# extracted parasitics only. The limit is the revision-B figure, whatever the
+# mode's constraints say.
+OWNCHECK_DATA_SLEW_PS := 110
+owncheck_data_slew_log = $(OWNCHECK_WORK)/data_slew/$(subst :,_,$(1)).log
+
+# $(1) label, $(2) database, $(3) Liberty, $(4) SDC, $(5) SPEF
+define owncheck_data_slew_session
+DATA_SLEW_LABEL="$(1)" DATA_SLEW_LIMIT_PS=$(OWNCHECK_DATA_SLEW_PS) DATA_SLEW_DB=$(2) DATA_SLEW_LIBS="$(3)" \
+  DATA_SLEW_SDC=$(4) DATA_SLEW_SPEF="$(5)" DATA_SLEW_LEFS="" $(OWNCHECK_TCL) scripts/data_slew.tcl
+endef
+
+# $(1) level, $(2) corner, $(3) mode
+owncheck_comma := ,
+owncheck_data_slew_run = $(call owncheck_data_slew_session,$(1)$(owncheck_comma) $(2)$(owncheck_comma) $(3),$\
+  $(call owncheck_db,$(1)),$(call owncheck_libs,$(1),$(2)),$(call owncheck_sdc,$(1),$(3)),$\
+  $(if $(owncheck_routed),$(call owncheck_corner_spef,$(1),$(2))))
+
+owncheck-data-slew:
+	@mkdir -p $(OWNCHECK_WORK)/data_slew
+	@rm -f $(foreach run,$(owncheck_slew_runs),$(call owncheck_data_slew_log,$(run)))
+	@$(foreach run,$(owncheck_slew_runs),$(call owncheck_data_slew_run,$(call owncheck_field,$(run),1),$\
+	  $(call owncheck_field,$(run),2),$(call owncheck_field,$(run),3)) > $(call owncheck_data_slew_log,$(run)) 2>&1;) true
+	@python3 scripts/session_verdict.py data_slew $(foreach run,$(owncheck_slew_runs),$(call owncheck_data_slew_log,$(run))) \
+	  --figure 'worst data slew in ps:max:worst ([-0-9.]+) ps'
+
 # Flat timing of the top with every partition's netlist and parasitics
 owncheck_flat_partitions = $(foreach part,$(OWNCHECK_PARTITIONS),$(part) $(call owncheck_netlist,$(part)) \
   $(call owncheck_corner_spef,$(part),$(1)))
@@ -159,7 +210,7 @@ owncheck_flat_logs = $(foreach corner,$(OWNCHECK_CORNERS),$(foreach mode,$(OWNCH
 define owncheck_flat_session
 FLAT_LABEL="$(1), $(2)" FLAT_TOP=rtu_top FLAT_NETLIST=$(call owncheck_netlist,rtu_top) \
   FLAT_SPEF=$(call owncheck_corner_spef,rtu_top,$(1)) FLAT_PARTITIONS="$(call owncheck_flat_partitions,$(1))" \
-  FLAT_LIBS="$(call owncheck_kit_libs,$(owncheck_kit_corner_$(1)))" FLAT_SDC=constraints/rtu_top_$(2).sdc \
+  FLAT_LIBS="$(call owncheck_kit_libs,$(owncheck_kit_corner_$(1)))" FLAT_SDC=$(call owncheck_sdc,rtu_top,$(2)) \
   FLAT_TRIAL=$(OWNCHECK_FLAT_TRIAL) \
   $(OWNCHECK_TCL) scripts/flat_timing.tcl > $(call owncheck_flat_log,$(1),$(2)) 2>&1;
 endef
@@ -173,19 +224,20 @@ owncheck-flat-timing:
 	  --figure 'worst hold slack in ps:min:hold ([-0-9.]+) ps'
 
 # Static drop of the top, each partition's current drawn along its supply
-# straps. Power comes from sign-off's runs: the top's table of instances, in
-# which each partition is zero, and each partition's own total.
+# straps. Power comes from sign-off's runs of the revision: the top's table of
+# instances, in which each partition is zero, and each partition's own total.
 OWNCHECK_TOP_IR_PCT := 2
 OWNCHECK_SUPPLY_V := 0.7
-OWNCHECK_IR_POWER ?= build/signoff/rtu_top/power/instances.tsv
-OWNCHECK_IR_PARTITION_RUNS ?= rtu_slice=build/signoff/rtu_slice/report.json \
-  rtu_sched=build/signoff/rtu_sched/report.json
+owncheck_signoff_run = build/signoff/$(1)$(if $(owncheck_revision_b),-b)
+OWNCHECK_IR_POWER ?= $(call owncheck_signoff_run,rtu_top)/power/instances.tsv
+OWNCHECK_IR_PARTITION_RUNS ?= rtu_slice=$(call owncheck_signoff_run,rtu_slice)/report.json \
+  rtu_sched=$(call owncheck_signoff_run,rtu_sched)/report.json
 OWNCHECK_IR_DEF ?= $(call owncheck_base,rtu_top)/$(OWNCHECK_STAGE).def
 owncheck_ir_nets := VDD VSS
 owncheck_ir_work = $(OWNCHECK_WORK)/ir_partitions
 owncheck_ir_logs = $(foreach net,$(owncheck_ir_nets),$(owncheck_ir_work)/rtu_top_$(net).log)
 owncheck_ir_lefs = $(owncheck_lefs) $(owncheck_platform)/lef/fakeram_256x128.lef \
-  $(foreach part,$(OWNCHECK_PARTITIONS),build/flow/$(part)/views/$(part).lef)
+  $(foreach part,$(OWNCHECK_PARTITIONS),$(call owncheck_views,$(part))/$(part).lef)
 
 # $(1) net, $(2) DEF, $(3) feed points, $(4) scratch folder
 define owncheck_ir_session
@@ -209,10 +261,11 @@ owncheck_bad := tests/owncheck
 owncheck_selftests := scan-shift reset census-slvt census-hold census-utilization census-total \
   clock-slew clock-slew-limit flat-timing
 
-# The drop check's bad input is the final top fed from one corner, so it runs
-# only once the top and its sign-off power exist (make signoff), not in
-# continuous integration
-owncheck_layout_selftests := ir-partitions
+# The drop check's bad input is the final top fed from one corner, and the
+# data slew check's is the base's final scheduler, so they run only once the
+# final layouts and sign-off power exist (make signoff), not in continuous
+# integration
+owncheck_layout_selftests := ir-partitions data-slew
 
 # $(1) case, $(2) command, $(3) text the failure must print
 define owncheck_expect_failure
@@ -289,6 +342,15 @@ owncheck-selftest-ir-partitions:
 	$(call owncheck_expect_failure,ir-partitions,$(call owncheck_ir_session,VDD,$(OWNCHECK_IR_FINAL_DEF),$\
 	  $(owncheck_bad)/ir_corner_bumps.toml,$(OWNCHECK_SELFTEST)/ir_partitions),ir_partitions VDD: FAIL worst)
 
+# The base's final scheduler at SS in the functional mode, with the base's
+# constraints (150 ps), has data pins over 110 ps
+owncheck_data_slew_bad = build/flow/rtu_sched/results/asap7/rtu_sched/$(call flow_final_variant,rtu_sched)/6_final
+
+owncheck-selftest-data-slew:
+	$(call owncheck_expect_failure,data-slew,$(call owncheck_data_slew_session,rtu_sched A slow func,$\
+	  $(owncheck_data_slew_bad).odb,$(call owncheck_kit_libs,SS),constraints/rtu_sched_func.sdc,$\
+	  $(owncheck_data_slew_bad).spef),FAIL worst)
+
 .PHONY: $(addprefix owncheck-selftest-,$(owncheck_selftests) $(owncheck_layout_selftests)) owncheck-selftest-layout
 
 owncheck-selftest:
@@ -303,7 +365,7 @@ owncheck-selftest-layout:
 	for case in $(owncheck_layout_selftests); do \
 	  $(MAKE) --no-print-directory owncheck-selftest-$$case || failed="$$failed $$case"; done; \
 	if [ -n "$$failed" ]; then echo "owncheck-selftest-layout failed:$$failed"; exit 1; fi; \
-	echo "owncheck-selftest-layout passed: the drop check fails on its bad input"
+	echo "owncheck-selftest-layout passed: the drop and data slew checks fail on their bad inputs"
 
 # Reach of the revision-B ECO on the routed levels
 include scripts/eco_reach.mk
