@@ -321,7 +321,23 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(call flow_final_do
 signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top
 
-.PHONY: signoff $(addprefix signoff-,$(FLOW_LEVELS))
-signoff: signoff-rtu_top
+# Revision B, the ECO on the frozen base, in configurations of its own
+$(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level)-b: $(FLOW_WORK)/$(level)/revb.done \
+  $(FLOW_WORK)/$(level)/views_revb.done signoff/$(level).landings.toml ; \
+  signoff run signoff/revb/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)-b))
+
+signoff-rtu_top-b: $(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))) $(FLOW_WORK)/rtu_top/revb.done \
+    signoff/rtu_top.bumps.toml
+	signoff run signoff/revb/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top-b
+
+.PHONY: signoff signoff-a signoff-b $(addprefix signoff-,$(FLOW_LEVELS)) $(addsuffix -b,$(addprefix signoff-,$(FLOW_LEVELS)))
+signoff-a: signoff-rtu_top
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final
 	$(MAKE) --no-print-directory owncheck-selftest-layout OWNCHECK_STAGE=6_final
+
+signoff-b: signoff-rtu_top-b
+	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B
+
+# Both revisions, A first: B starts from A's final databases
+signoff: signoff-a
+	$(MAKE) --no-print-directory signoff-b
