@@ -94,11 +94,13 @@ filled in as they land.
        paths.
      - timing of the routed base at SS and FF with the ECO constraints,
        counting changes against 4% of each level's instances
-     - base at commit 239732e, ``make eco-reach``: no top net over 110 ps and no
-       hold miss at 10 ps; a trial repair takes 56 of 173 changes (slice), 52 of
-       601 (top, none over a partition) and 330 of 2,815 (scheduler), but two
-       scheduler clock-tree pins at 82.1 and 80.9 ps at SS are out of the
-       ECO's reach
+     - frozen base at commit 584595e, ``make eco-reach`` (``runs/eco_reach.rst``):
+       no top net over 110 ps, no tree pin over 80 ps, and a trial repair
+       takes 56 of 173 changes (slice), 315 of 2,844 (scheduler) and 33 of
+       602 (top, none over a partition or across a level); the ECO of
+       revision B then took 59, 637 and 4 (``runs/revb_eco.rst``). At
+       239732e two scheduler tree pins (82.1 and 80.9 ps) were out of the
+       ECO's reach, which the rebuilt tree mended.
    * - R8
      - With one pool of request credits, a lane that held back its credits for 30
        cycles let box fetches fill the slice's queue, and a parent fetch

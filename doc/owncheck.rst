@@ -481,12 +481,10 @@ With the pins left whole, the same run reads 22.94 mV (3.28%) at u_slice2 and
 Final layouts
 -------------
 
-The final layouts of every level (the slice's base variant, the scheduler's
-and the top's ECO variants, runs slice-5, sched-5 and top-15 in the run
-table) give the figures below, from ``make owncheck OWNCHECK_STAGE=6_final``
-after the top's whole sign-off run (top-15), with the partitions' passing
-runs of the clean-clone rebuild in ``build/signoff/rtu_slice`` and
-``build/signoff/rtu_sched``.
+The frozen base, revision A (the slice's base variant, the scheduler's and
+the top's ECO variants, runs slice-5, sched-6 and top-16 in the run table),
+gives the figures below, from ``make owncheck OWNCHECK_STAGE=6_final`` in the
+clean clone of commit 584595e, after its three whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +501,7 @@ runs of the clean-clone rebuild in ``build/signoff/rtu_slice`` and
        and the final netlists
      - pass
    * - ``slvt_share``
-     - 5.7% at most (scheduler)
+     - 7.1% at most (scheduler)
      - pass
    * - ``hold_buffer_area``
      - 6.67% at most (slice)
@@ -512,22 +510,23 @@ runs of the clean-clone rebuild in ``build/signoff/rtu_slice`` and
      - both partitions against the plan
      - pass
    * - ``total_cells``
-     - 102,768 (top 15,030, scheduler 70,386, four slices of 4,338), 6.6%
+     - 103,533 (top 15,061, scheduler 71,120, four slices of 4,338), 5.9%
        under 110,000
      - pass
    * - ``clock_path_slew``
-     - worst 79.8 ps at SS at ``clkbuf_leaf_0__008236_/A`` in the scheduler,
-       0.2 ps inside the limit; slice 60.4 ps, top 62.0 ps
+     - worst 64.9 ps at SS in the scheduler, at a register of the age
+       matrix; slice 60.4 ps, top 62.7 ps (79.8 ps in the scheduler before
+       its tree was rebuilt)
      - pass
    * - ``flat_timing``
-     - setup +31.5 ps (slow, func), hold +5.9 ps (fast, into an SRAM's
-       ``wd_in[12]`` inside u_slice0, +4.2 ps in the slice alone)
+     - setup +26.4 ps (slow, func, ``core_rst_n`` to ``done_valid``), hold
+       +5.9 ps (fast, into an SRAM's ``wd_in[12]`` inside u_slice2)
      - pass
    * - ``ir_partitions``
-     - 6.87 mV (0.98%) on VDD at u_slice3 and 5.37 mV (0.77%) on VSS, with
-       the checkerboard bumps and top-15's power, against sign-off's 1.81%
-       and 1.996%; on top-14's bumps 1.34% and 2.13% (fail); the bad input
-       fails at 1,007 mV
+     - 2.81 mV (0.40%) on VDD at a clock buffer of the top and 3.77 mV
+       (0.54%) on VSS at u_slice3, with the M9 straps 5 um apart and 108
+       bumps, against sign-off's 1.49% and 1.67%; the bad input fails at
+       856 mV
      - pass
 
 

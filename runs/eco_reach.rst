@@ -111,6 +111,58 @@ for the routing of the new cells.
 Everything else fits with room: the slice needs a third of its budget and the
 top a twelfth.
 
+The frozen base
+---------------
+
+The scheduler's tree was then rebuilt with no tree wire over 50 um (sched-6,
+``runs/rtu_sched_route.rst``), and the top was built again on its new views
+with the denser M9 grid (top-16). ``make eco-reach`` was run again in the
+clean clone of commit 584595e, on its sign-off layouts and parasitics. The
+slice is unchanged and reads as above.
+
+======================================  ==========  ==========  ==========  ==========
+rtu_sched (71,120 cells, budget 2,844)  func SS     func FF     shift SS    shift FF
+======================================  ==========  ==========  ==========  ==========
+Hold endpoints (worst, ps)              0 (+3.5)    0 (+0.6)    0 (+3.5)    0 (+0.6)
+Data nets over 110 ps                   5           0           5           0
+Clock pins over 80 ps                   0           0           0           0
+Setup WNS (ps)                          +34.3       +311.3      +4,508.7    +4,723.3
+======================================  ==========  ==========  ==========  ==========
+
+======================================  ==========  ==========  ==========  ==========
+rtu_top (15,061 cells, budget 602)      func SS     func FF     shift SS    shift FF
+======================================  ==========  ==========  ==========  ==========
+Hold endpoints (worst, ps)              0 (+14.2)   0 (+0.7)    0 (+14.2)   0 (+0.7)
+Data nets over 110 ps                   0           0           0           0
+Clock pins over 80 ps                   0           0           0           0
+Setup WNS (ps)                          +24.6       +136.5      +2,152.6    +2,296.8
+======================================  ==========  ==========  ==========  ==========
+
+=====================================  ============  ============  ============
+Trial repair on the frozen base        rtu_slice     rtu_sched     rtu_top
+=====================================  ============  ============  ============
+Cells added                            33            207           21
+Cells resized                          23            108           12
+Changes / budget                       56 / 173      315 / 2,844   33 / 602
+Worst hold after, SS / FF (ps)         +24.3/+5.2    +7.9/+5.1     +16.4/+5.1
+Clock pins over 80 ps after            0             0             0
+Setup WNS at SS after (ps)             +229.0        +17.3         +31.8
+Verdict                                fits          fits          fits
+=====================================  ============  ============  ============
+
+Every level now fits. No tree pin needs a change, the scheduler's five data
+nets over 110 ps and the top's one hold miss at FF in the flow mode are
+within the ECO's reach, and the top's 33 changes are 7 on port nets and 26
+within the top, none over a partition or on a net that crosses a level. The
+ECO itself (``runs/revb_eco.rst``) then needed 59, 637 and 4 changes. The
+scheduler keeps the least setup after the trial (+17.3 ps in the flow mode),
+so its ECO recovers setup by resizing after the hold repair.
+
+The top's setup at SS reads +24.6 ps here, where sign-off read +67.1 ps on
+the same layout. The own flat timing check reads +26.4 ps, on the path from
+the ``core_rst_n`` input to the ``done_valid`` output, which sign-off's port
+budgets time differently; the cause of the difference was not traced.
+
 What was not checked
 --------------------
 

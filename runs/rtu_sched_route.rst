@@ -127,3 +127,58 @@ IR drop                                0.23%       0.23%
 Router and DRC violations              0 and 0     0 and 0
 Placed cells                           70,386      70,386
 =====================================  ==========  ==========
+
+Tree wires held to 50 um (sched-6)
+----------------------------------
+
+The ECO revision freezes the tree, so the base needs room under the 80 ps of
+the clock paths at every tree pin. sched-5 had none: the ten slowest tree
+pins at SS, all on gated branches of the ray table, read 75 to 79.8 ps. Each
+gate's first buffer sat near the middle of its group and drove four to nine
+leaf buffers spread over the block, up to 91 um away on one net::
+
+    79.8 ps  clkbuf_leaf_0__008236_/A  from BUFx12f, 86 um, 5 loads
+    77.5 ps  clkbuf_leaf_2__008199_/A  from BUFx12,  89 um, 4 loads
+    77.2 ps  clkbuf_leaf_6__008223_/A  from BUFx12,  84 um, 7 loads
+    77.0 ps  clkbuf_leaf_7__008237_/A  from BUFx16f, 91 um, 9 loads
+
+The driver of the worst one was already the largest buffer, so the ECO
+stage's resizing could not mend it: the wire set the slew. The tree is now
+built with no wire of it longer than 50 um (``-distance_between_buffers 50``
+with the tree builder's other settings), so such a branch gets a buffer on
+the way. That added 214 tree buffers and 38 ps of latency (375 to 390 ps at
+SS), and the top's tree was balanced again to the new views. The ECO stage's
+clock-drive target went down to 74 ps, and neither of its steps finds work
+now.
+
+=====================================  ==========  ==========
+Figure                                 sched-5     sched-6
+=====================================  ==========  ==========
+Tree buffers                           1,052       1,266
+Latency at SS, tree builder (ps)       337 - 352   375 - 390
+Worst tree pin slew, SS, own check     79.8        64.9
+Tree pins over 76 ps at SS             9           0
+Setup slack, SS, ECO stage (ps)        +36.3       +30.4
+Hold slack, FF, ECO stage (ps)         +6.0        +6.2
+Cells resized by the ECO stage         2           0
+=====================================  ==========  ==========
+
+The whole sign-off run of sched-6 came from the clean clone at commit
+584595e (``make -j2 signoff SIGNOFF_ARGS=--record``, 4 cores a run)::
+
+    PASS  slack        30 of 30 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.048833 hold_slack_ns=0.005554 ... placed_cells=71120 power_mw=8.4276
+
+=====================================  ==========  ==========
+Sign-off figure                        sched-5     sched-6
+=====================================  ==========  ==========
+Setup slack, SS (ps)                   +50.7       +48.8
+Hold slack, FF (ps)                    +4.5        +5.6
+Clock skew (ps)                        29.3        31.2
+IR drop                                0.23%       0.21%
+Placed cells                           70,386      71,120
+Power (mW)                             8.43        8.43
+=====================================  ==========  ==========

@@ -360,3 +360,77 @@ The VSS figure passes by 0.004%. Sign-off's solver still draws each
 partition's whole current at the middle of each of its pin shapes, which
 reads high against the spread figure (0.77%); the pass does not rest on the
 own check. Every other figure equals top-14's.
+
+Drop with room for the ECO (top-16)
+-----------------------------------
+
+top-15 passed the drop by 0.004% on VSS (1.9964% against 2%), worst at the
+middle of u_slice0's straps. Hold buffers of the ECO revision or more
+activity would take it over, so the top's grid was changed for a figure of
+1.8% or less on both nets, with the partitions' pin shapes as they are.
+
+To find what limits the feed, the top's floorplan with its grid and bumps was
+solved in OpenROAD with sign-off's model (each partition's current drawn at
+the middle of its M6 pin shapes, partition power only), which gave sign-off's
+figures again (12.7 mV and 14.0 mV). Making one kind of wire ideal at a time
+gave, on VSS:
+
+=====================================  ==========
+Made ideal                             VSS drop
+=====================================  ==========
+nothing                                14.0 mV
+M6 (the partitions' supply straps)     1.1 mV
+M9                                     9.4 mV
+stacks M6 to M9                        12.9 mV
+M7                                     14.0 mV
+=====================================  ==========
+
+Nearly all of the drop was the run along the partitions' 0.29 um M6 straps to
+the middle of each strap, and most of the rest lay in M9. Over a partition
+there is no M8, so an M9 strap that no bump covers is fed only along its
+length from the partition's edge or through the partition's own M6 straps.
+Over u_slice0 the straps nearest the middle of the slice lay between two
+bump columns, and each M6 strap took its current from stacks 2 and 8 um away
+(VSS) or 3 and 7 um away (VDD). u_slice3, whose middle lies under a bump
+column, read half as much.
+
+The M9 straps of each net now stand 5 um apart instead of 10 (1.5 um wide,
+1.0 um from the other net's). A first try at 1.6 um with 0.9 um between them
+gave 159 spacing markers on M9 in the router's check, because straps over
+1 um wide need 1.0 um. Each partition strap now has a stack every 5 um of
+each net, and the bump script, which puts a column of pads on an M9 strap
+every 30 um or more, finds 12 columns instead of 11 (108 bumps instead of
+99), each pad over three straps of its net. M8 over the partitions, placed in
+the gaps between the partitions' strap pairs so that it would not push the
+stacks away, was tried next but stopped the grid generator (PDN-0179,
+unrepaired channels) and was dropped. The model read 1.47% and 1.66% for the
+new grid before the layout was run again.
+
+=====================================  ==============  ==============
+Worst drop at each partition (mV)      top-15          top-16
+=====================================  ==============  ==============
+u_slice0, VDD / VSS                    12.69 / 13.97   10.45 / 11.68
+u_slice1, VDD / VSS                    12.40 / 12.79   10.05 / 10.45
+u_slice2, VDD / VSS                    6.58 / 6.33     9.93 / 9.38
+u_slice3, VDD / VSS                    7.23 / 11.23    3.66 / 6.30
+u_sched, VDD / VSS                     5.16 / 5.01     1.54 / 2.46
+Sign-off, VDD                          1.81%           1.49%
+Sign-off, VSS                          1.996%          1.67%
+Worst point                            u_slice0 (73.035, 65.692), VSS, in both
+Bumps, feed points VDD / VSS           99, 554 / 579   108, 1086 / 1086
+=====================================  ==============  ==============
+
+u_slice2 reads worse than before, because the bump columns moved with the
+new strap pitch and its middle no longer lies under one. Every other
+partition reads better, and the worst stays at u_slice0.
+
+The layout was run again from the floorplan with the scheduler's new views
+(sched-6), so the top's tree was balanced again to their later latency.
+The ECO stage then found 29 cells to change for hold at FF (+7.6 to +10.1 ps
+in its own timing), and detailed routing left no violation. top-16's figures
+are from the clean clone at commit 584595e.
+
+A run of the ir check alone (``--only ir``) read 0.32% and 0.29%, worst at a
+clock buffer of the top, because such a run loads no partition power (each
+partition's figure in its script was 0 W). Only the whole run's figure is the
+top's.

@@ -34,6 +34,10 @@ top-13   rtu_top    6_final     func  51.8      0.0         -0.8       271      
 sched-5  rtu_sched  6_final     func  50.7      0.0         4.5        209       0    9,700.1          70,386  rtu_sched_route.rst
 top-14   rtu_top    6_final     func  32.3      0.0         6.8        278       0    1,945.2          15,030  rtu_top_route.rst
 top-15   rtu_top    6_final     func  32.3      0.0         6.8        278       0    1,945.2          15,030  rtu_top_route.rst
+sched-6  rtu_sched  6_final     func  48.8      0.0         5.6        209       0    9,738.6          71,120  rtu_sched_route.rst
+top-16   rtu_top    6_final     func  67.1      0.0         5.4        308       0    1,950.4          15,061  rtu_top_route.rst
+slice-b  rtu_slice  6_final B   func  229.2     0.0         1.8                  0    633.9            4,364   revb_eco.rst
+sched-b  rtu_sched  6_final B   func  30.5      0.0         3.3                  0    9,762.1          71,463  revb_eco.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were
@@ -43,23 +47,33 @@ top-6 and top-8 stopped in global routing (GRT-0116). top-9 and top-12 are
 the flow's own report of the routed top (extracted, the DRC figure the
 router's); top-10 and top-13 are sign-off's. top-15 is top-14's layout with the
 bumps in a checkerboard, and the first whole run of the top to say SIGNOFF
-PASS.
+PASS. sched-6 and top-16 are the frozen base, revision A, from the clean clone
+at commit 584595e. The rows marked B are revision B, the ECO on that base,
+from the working build; their hold is timed with revision B's 10 ps of
+uncertainty, and their overflow was not recorded.
 
 Rebuild from a clean clone
 --------------------------
 
-A clean clone at commit f17fb07 ran ``make -j2 signoff`` from an empty build
-folder in 2 h 11 min (exit status 0). It made no new layout: every level's
-final DEF and netlist equal those of slice-5, sched-5 and top-14, and the GDS
-equal them but for the time stamps in their headers. Its sign-off verdicts::
+A clean clone at commit 584595e, the frozen base, ran ``make -j2 signoff
+SIGNOFF_ARGS=--record`` from an empty build folder in 2 h 18 min, and make
+ended without an error. The partitions' runs went side by side on 4 cores
+each::
 
-    SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-    SIGNOFF OPEN rtu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every figure in the three reports equals the runs above but for the
-simulators' run times; the top's record check passed against
-``signoff.csv`` (top-14 was the run that wrote it, where that check had
-nothing to compare). The top's drop read 3.274% on VDD and 2.877% on VSS
-again. The own checks at ``6_final`` passed, and the drop check failed on its
-bad input.
+It recorded the figures of the three runs in ``signoff.csv``. The slice's
+layout equals slice-5's; the scheduler's and the top's are sched-6 and
+top-16. The own checks at ``6_final`` all passed (scan shift through every
+chain, four-state reset, SLVT 7.1% at most, hold buffers 6.67% at most,
+utilization, 103,533 cells, clock-path slew 64.9 ps at worst, flat timing
+setup +26.4 ps and hold +5.9 ps, the top's drop 0.40% and 0.54%), and the
+drop check failed on its bad input. The working build's final DEF and
+netlist of every level are identical to the clone's, so revision B was
+built from the same base.
+
+An earlier clean clone at commit f17fb07 ran ``make -j2 signoff`` in
+2 h 11 min on the layouts of slice-5, sched-5 and top-14, before the bump
+map and the later changes.

@@ -17,18 +17,49 @@ rtu_sched,bench_octant_fetches_slice3,2092
 rtu_sched,bench_rays,64
 rtu_sched,bench_steady_end_ns,9009.3
 rtu_sched,bench_steady_start_ns,5387.3
-rtu_sched,cell_area_um2,9700.07
+rtu_sched,cell_area_um2,9738.57
 rtu_sched,core_area_um2,15425.6
 rtu_sched,die_area_um2,15695.1
 rtu_sched,excepted_endpoints,0
 rtu_sched,exceptions,2
-rtu_sched,hold_slack_ns,0.005032
+rtu_sched,hold_slack_ns,0.005554
 rtu_sched,period_ns,1.176
-rtu_sched,power_mw,8.42872
-rtu_sched,setup_slack_ns,0.050765
+rtu_sched,power_mw,8.42755
+rtu_sched,setup_slack_ns,0.048833
 rtu_sched,synth_cells,53780
 rtu_sched,timed_endpoints,33610
-rtu_sched,wire_length_um,605792
+rtu_sched,wire_length_um,604948
+rtu_sched-b,bench_answer_to_done_cycles,10
+rtu_sched-b,bench_box_loop_cycles,14
+rtu_sched-b,bench_box_test_cycles,6
+rtu_sched-b,bench_climb_loop_cycles,21
+rtu_sched-b,bench_dispatch_to_link_cycles,9
+rtu_sched-b,bench_fetches_per_cycle,3.651
+rtu_sched-b,bench_fetches_slice0,2650
+rtu_sched-b,bench_fetches_slice1,2673
+rtu_sched-b,bench_fetches_slice2,2879
+rtu_sched-b,bench_fetches_slice3,2897
+rtu_sched-b,bench_octant_fetches_per_cycle,3.3447
+rtu_sched-b,bench_octant_fetches_slice0,2932
+rtu_sched-b,bench_octant_fetches_slice1,2995
+rtu_sched-b,bench_octant_fetches_slice2,2149
+rtu_sched-b,bench_octant_fetches_slice3,2092
+rtu_sched-b,bench_rays,64
+rtu_sched-b,bench_steady_end_ns,9009.3
+rtu_sched-b,bench_steady_start_ns,5387.3
+rtu_sched-b,cell_area_um2,9762.11
+rtu_sched-b,core_area_um2,15425.6
+rtu_sched-b,die_area_um2,15695.1
+rtu_sched-b,excepted_endpoints,0
+rtu_sched-b,exceptions,2
+rtu_sched-b,hold_slack_ns,0.003334
+rtu_sched-b,period_ns,1.176
+rtu_sched-b,power_mw,8.43531
+rtu_sched-b,revb_cells_changed,637
+rtu_sched-b,setup_slack_ns,0.030512
+rtu_sched-b,synth_cells,53780
+rtu_sched-b,timed_endpoints,33610
+rtu_sched-b,wire_length_um,605209
 rtu_slice,bench_answer_to_done_cycles,10
 rtu_slice,bench_box_loop_cycles,14
 rtu_slice,bench_box_test_cycles,6
@@ -59,6 +90,37 @@ rtu_slice,setup_slack_ns,0.229652
 rtu_slice,synth_cells,2065
 rtu_slice,timed_endpoints,5328
 rtu_slice,wire_length_um,53248.7
+rtu_slice-b,bench_answer_to_done_cycles,10
+rtu_slice-b,bench_box_loop_cycles,14
+rtu_slice-b,bench_box_test_cycles,6
+rtu_slice-b,bench_climb_loop_cycles,21
+rtu_slice-b,bench_dispatch_to_link_cycles,9
+rtu_slice-b,bench_fetches_per_cycle,3.651
+rtu_slice-b,bench_fetches_slice0,2650
+rtu_slice-b,bench_fetches_slice1,2673
+rtu_slice-b,bench_fetches_slice2,2879
+rtu_slice-b,bench_fetches_slice3,2897
+rtu_slice-b,bench_octant_fetches_per_cycle,3.3447
+rtu_slice-b,bench_octant_fetches_slice0,2932
+rtu_slice-b,bench_octant_fetches_slice1,2995
+rtu_slice-b,bench_octant_fetches_slice2,2149
+rtu_slice-b,bench_octant_fetches_slice3,2092
+rtu_slice-b,bench_rays,64
+rtu_slice-b,bench_steady_end_ns,9009.3
+rtu_slice-b,bench_steady_start_ns,5387.3
+rtu_slice-b,cell_area_um2,633.865
+rtu_slice-b,core_area_um2,11504.5
+rtu_slice-b,die_area_um2,11746.8
+rtu_slice-b,excepted_endpoints,0
+rtu_slice-b,exceptions,2
+rtu_slice-b,hold_slack_ns,0.00178
+rtu_slice-b,period_ns,1.176
+rtu_slice-b,power_mw,18.8745
+rtu_slice-b,revb_cells_changed,59
+rtu_slice-b,setup_slack_ns,0.229179
+rtu_slice-b,synth_cells,2065
+rtu_slice-b,timed_endpoints,5328
+rtu_slice-b,wire_length_um,53281.8
 rtu_top,bench_answer_to_done_cycles,10
 rtu_top,bench_box_loop_cycles,14
 rtu_top,bench_box_test_cycles,6
@@ -77,16 +139,16 @@ rtu_top,bench_octant_fetches_slice3,2092
 rtu_top,bench_rays,64
 rtu_top,bench_steady_end_ns,9009.3
 rtu_top,bench_steady_start_ns,5387.3
-rtu_top,cell_area_um2,1945.21
+rtu_top,cell_area_um2,1950.37
 rtu_top,core_area_um2,102172
 rtu_top,die_area_um2,103715
 rtu_top,excepted_endpoints,0
 rtu_top,exceptions,2
 rtu_top,fetch_rate_per_64_rays,3.651
-rtu_top,hold_slack_ns,0.006828
+rtu_top,hold_slack_ns,0.005361
 rtu_top,period_ns,1.176
-rtu_top,power_mw,89.4514
-rtu_top,setup_slack_ns,0.032335
+rtu_top,power_mw,89.4828
+rtu_top,setup_slack_ns,0.06709
 rtu_top,synth_cells,6061
 rtu_top,timed_endpoints,14538
-rtu_top,wire_length_um,348038
+rtu_top,wire_length_um,348562
