@@ -98,21 +98,24 @@ Power
 
 The unit is fed at flip-chip bumps, VDD and VSS alternating on a grid of 50 um
 or finer over the whole die, the PLL included. Each bump feeds the M9 straps
-of its net under its pad. The layout places 99 bumps with 16 um pads, in 11
-columns about 35 um apart (each centred on an M9 strap) and 9 rows 30 um
-apart, 50 of them VDD and 49 VSS. The nets alternate along each row and each
-column (a checkerboard), so that every column of M9 straps is fed on both nets.
-``flow/scripts/bump_sources.tcl`` writes the bump sites from the routed top.
-The unit's static drop budget is counted from the bumps, so the drop in the
-package and the bumps is the chip's.
+of its net under its pad. The layout places 108 bumps with 16 um pads, in 12
+columns about 32.5 um apart (each centred on an M9 strap) and 9 rows 30 um
+apart, 54 of each net. The nets alternate along each row and each column (a
+checkerboard), so that every column of M9 straps is fed on both nets. The M9
+straps of each net stand 5 um apart, so each pad covers three straps of its
+net. ``flow/scripts/bump_sources.tcl`` writes the bump sites from the routed
+top. The unit's static drop budget is counted from the bumps, so the drop in
+the package and the bumps is the chip's.
 
 An earlier map put each net in whole columns, VDD and VSS in turn, so that one
 net's bumps stood 70 um apart across the die. Over u_slice3 a single M9 strap
 of VSS was fed, and the current of the slice had to run along its 0.29 um M6
 straps to reach it: 2.13% of drop on VSS against the top's 2%. The
-checkerboard has the same bumps and feeds each partition on three or four
-columns of each net.
-
+checkerboard feeds each partition on three or four columns of each net. With
+the M9 straps of a net 10 um apart it still read 2.00% on VSS in sign-off,
+because most straps over a partition lay between bump columns and had no M8
+below them to spread the current; at 5 um the straps over each partition are
+twice as many and each partition strap is tapped every 5 um.
 
 Scan
 ====

@@ -675,6 +675,21 @@ From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit, and continuous integration
 runs the sign-off's coverage check with the quick groups.
 
+Revision A freeze
+-----------------
+
+The base, revision A (the A-stepping), is frozen at commit 584595e, from
+which a clean clone signed off every level (``runs/runs.rst``, Rebuild from a
+clean clone). Its RTL, constraints, flow scripts and settings, and the routed
+databases that ``make`` builds from them, are the start of the ECO revision.
+They are not changed again: ``make`` keeps rebuilding the same databases, and
+revision B is built beside them in a flow variant of its own (ECO revision
+below). The revision-B constraint files came before that commit and leave
+revision A's constraints as they were (``runs/eco_reach.rst``, Revision A
+unchanged). The ECO stage, its sign-off configurations and the own checks'
+revision selector came after it, and change nothing that revision A's
+databases are built from.
+
 Pins
 ----
 
@@ -698,9 +713,12 @@ The partitions have M1 rails, M5 and M6 straps (also across the SRAMs) and
 their supply pins on M6. The top has its own rails and M5 and M6 straps in the
 bands, an M8 and M9 mesh over the whole die (also over the PLL, which keeps out
 M1 to M7 only), and via stacks through M7 onto the partitions' M6 straps every
-20 um or less. The top is fed at flip-chip bumps, VDD and VSS alternating on a
-grid of 50 um or finer, each feeding the M9 straps under its pad. The bumps
-form a checkerboard on a 30 um grid (the integration notes, Power).
+20 um or less. The M9 straps are 1.5 um wide, and those of one net stand 5 um
+apart (1.0 um apart from the other net's, the spacing that straps over 1 um
+wide need), so the stacks land every 5 um along each partition strap. The
+top is fed at flip-chip bumps, VDD and VSS alternating on a grid of 50 um or
+finer, each feeding the M9 straps under its pad. The bumps form a
+checkerboard on a 30 um grid (the integration notes, Power).
 
 The M8 straps stop at the partitions' edges. A stack from M9 down to a
 partition's M6 must keep its M8 landing clear of the other net's M8 straps, so
@@ -724,14 +742,23 @@ At a strap current of about 11 uA per um it is 0.64% for a 50 um pitch, and
 share for the rest of its grid.
 
 The top's IR run loads each partition with that partition's own signed-off
-workload power, including 2 mW per SRAM. The sign-off does so, and fails when
-a partition's run is missing. Its solver, however, draws that power at the
-middle of each of the partition's M6 pin shapes rather than along them, so
-the partition's whole current passes through the few via stacks nearest the
-middle of each strap. The top's drop then reads 3.28% on VDD where the same
-layout reads 0.75% with the current drawn along the straps. The project's own
-check ``ir_partitions`` (see *Molfetta-RTU own checks*) times the drop that
-way, and the sign-off's figure stays open as a limit of the tool.
+workload power, including 2 mW per SRAM. The whole sign-off run does so, and
+fails when a partition's run is missing; a run of the ir check alone
+(``--only ir``) loads no partition power and reads only the top's own cells.
+Sign-off's solver draws each partition's power at the middle of each of the
+partition's M6 pin shapes rather than along them, so the partition's whole
+current reaches the middle of each strap from the nearest stacks. That reads
+higher than the project's own check ``ir_partitions`` (see *Molfetta-RTU own
+checks*), which spreads the current along the straps. The top keeps both
+under 1.8%, so that hold buffers or a change of activity in the ECO revision
+still fit in its 2%. With the M9 straps of a net 10 um apart, sign-off read
+2.00% on VSS at the middle of u_slice0's straps. A trial with the wires made
+ideal one layer at a time showed where the drop lay: 14.0 mV with every
+layer, 1.1 mV with the M6 straps ideal, 9.4 mV with M9 ideal and 12.9 mV with
+the stacks ideal. Most of it was the run along the partition's M6 straps to
+the middle, fed from M9 straps that no bump covered, since over the
+partitions there is no M8 to spread the current between them. At 5 um each
+strap is tapped twice as often, and the bumps cover three straps each.
 
 
 Margins and budgets
