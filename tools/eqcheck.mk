@@ -83,25 +83,33 @@ endef
 export drop_scan_out
 
 # A netlist from the layout flow, with scan stitched: scan_en is held low, and
-# the scan outputs leave both designs, since the RTL ties them low. The layout
-# flow names the netlist in placed_netlist_LEVEL.
-define eqcheck_placed
-eqcheck-placed-$(1): synth-$(1)
-	test -f "$$(placed_netlist_$(1))" || { echo "no placed netlist for $(1): '$$(placed_netlist_$(1))'"; exit 1; }
-	rm -rf $(BUILD)/$(1)/eqcheck-placed
-	mkdir -p $(BUILD)/$(1)/eqcheck-placed/in
-	$$(call eqcheck_reference,$(1),$(eqcheck_root)/$(1)/eqcheck-placed,--remove-port scan_out)
-	python3 -c "$$$$drop_scan_out" $(1) $$(placed_netlist_$(1)) > $(BUILD)/$(1)/eqcheck-placed/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck-placed/in/stages
-	$$(call eqcheck_job,$(1),$(BUILD)/$(1)/eqcheck-placed,echo "constants: {scan_en: 0}";)
-	$$(call eqcheck_run,$(eqcheck_root)/$(1)/eqcheck-placed)
-.PHONY: eqcheck-placed-$(1)
+# the scan outputs leave both designs, since the RTL ties them low. $(1)
+# level, $(2) kind (placed, final: revision A's final netlist, revb: revision
+# B's), $(3) netlist. The layout flow names the placed netlist in
+# placed_netlist_LEVEL.
+define eqcheck_layout
+eqcheck-$(2)-$(1): synth-$(1)
+	test -f "$(3)" || { echo "no $(2) netlist for $(1): '$(3)'"; exit 1; }
+	rm -rf $(BUILD)/$(1)/eqcheck-$(2)
+	mkdir -p $(BUILD)/$(1)/eqcheck-$(2)/in
+	$$(call eqcheck_reference,$(1),$(eqcheck_root)/$(1)/eqcheck-$(2),--remove-port scan_out)
+	python3 -c "$$$$drop_scan_out" $(1) $(3) > $(BUILD)/$(1)/eqcheck-$(2)/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck-$(2)/in/stages
+	$$(call eqcheck_job,$(1),$(BUILD)/$(1)/eqcheck-$(2),echo "constants: {scan_en: 0}";)
+	$$(call eqcheck_run,$(eqcheck_root)/$(1)/eqcheck-$(2))
+.PHONY: eqcheck-$(2)-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_layout,$(level),placed,$$(placed_netlist_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_layout,$(level),final,$$(call flow_final,$(level))/6_final.v)))
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_layout,$(level),revb,$$(FLOW_WORK)/$(level)/results/asap7/$(level)/revb/6_final.v)))
 
 # Names for the rest of the project, which speaks of the equivalence check
 # rather than of the tool
 $(foreach level,$(LEVELS),$(eval equiv-$(level): eqcheck-$(level)))
-$(foreach level,$(LEVELS),$(eval equiv-placed-$(level): eqcheck-placed-$(level)))
-.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-placed-,$(LEVELS))
+$(foreach kind,placed final revb,$(foreach level,$(LEVELS),$(eval equiv-$(kind)-$(level): eqcheck-$(kind)-$(level))))
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(foreach kind,placed final revb,$(addprefix equiv-$(kind)-,$(LEVELS)))
+
+# Every level's final netlist of both revisions
+equiv-final: $(foreach kind,final revb,$(addprefix equiv-$(kind)-,$(LEVELS)))
+.PHONY: equiv-final
