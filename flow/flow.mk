@@ -334,9 +334,11 @@ signoff-rtu_top-b: $(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))) $(FL
 signoff-a: signoff-rtu_top
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final
 	$(MAKE) --no-print-directory owncheck-selftest-layout OWNCHECK_STAGE=6_final
+	$(MAKE) --no-print-directory $(addprefix equiv-final-,$(FLOW_LEVELS))
 
 signoff-b: signoff-rtu_top-b
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B
+	$(MAKE) --no-print-directory $(addprefix equiv-revb-,$(FLOW_LEVELS))
 
 # Both revisions, A first: B starts from A's final databases
 signoff: signoff-a
