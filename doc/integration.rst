@@ -312,6 +312,7 @@ files. Those are sign-off's, on the same final databases. The top's abstract
 and timing view have not been used by a parent, and the top's timing view has
 not been compared with flat timing.
 
-Revision A was handed off in full. Of revision B only the slice was built and
-read back, from a trial database of the ECO, because the scheduler's and the
-top's ECO databases had not been written yet.
+Both revisions were handed off in full from the working build at commit
+bebfc2e (``make handoff``, about a minute): every file of every level was
+built and read back with no failure. Revision B's partitions keep the base's
+abstracts byte for byte.

@@ -534,9 +534,8 @@ Final layouts of revision B
 ---------------------------
 
 ``make owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B`` on the
-revision-B databases of every level gives the figures below. Sign-off's
-revision-B runs had not written their power yet, so the drop check could not
-run.
+revision-B databases of every level gives the figures below, after the
+revision-B sign-off runs of the three levels had written their power.
 
 .. list-table::
    :header-rows: 1
@@ -577,9 +576,9 @@ run.
        88.1 ps, top 86.4 ps; the base's scheduler reads 135.3 ps
      - pass
    * - ``ir_partitions``
-     - inputs missing: the power of ``rtu_top-b``, ``rtu_slice-b`` and
-       ``rtu_sched-b``
-     - fail
+     - 2.81 mV (0.40%) on VDD at a clock buffer of the top and 3.77 mV
+       (0.54%) on VSS at u_slice3, with the revision-B power of every level
+     - pass
 
 
 Not covered

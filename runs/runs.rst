@@ -38,6 +38,7 @@ sched-6  rtu_sched  6_final     func  48.8      0.0         5.6        209      
 top-16   rtu_top    6_final     func  67.1      0.0         5.4        308       0    1,950.4          15,061  rtu_top_route.rst
 slice-b  rtu_slice  6_final B   func  229.2     0.0         1.8                  0    633.9            4,364   revb_eco.rst
 sched-b  rtu_sched  6_final B   func  30.5      0.0         3.3                  0    9,762.1          71,463  revb_eco.rst
+top-b    rtu_top    6_final B   func  67.1      0.0         1.4                  0    1,950.4          15,062  revb_eco.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were

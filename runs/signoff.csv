@@ -152,3 +152,35 @@ rtu_top,setup_slack_ns,0.06709
 rtu_top,synth_cells,6061
 rtu_top,timed_endpoints,14538
 rtu_top,wire_length_um,348562
+rtu_top-b,bench_answer_to_done_cycles,10
+rtu_top-b,bench_box_loop_cycles,14
+rtu_top-b,bench_box_test_cycles,6
+rtu_top-b,bench_climb_loop_cycles,21
+rtu_top-b,bench_dispatch_to_link_cycles,9
+rtu_top-b,bench_fetches_per_cycle,3.651
+rtu_top-b,bench_fetches_slice0,2650
+rtu_top-b,bench_fetches_slice1,2673
+rtu_top-b,bench_fetches_slice2,2879
+rtu_top-b,bench_fetches_slice3,2897
+rtu_top-b,bench_octant_fetches_per_cycle,3.3447
+rtu_top-b,bench_octant_fetches_slice0,2932
+rtu_top-b,bench_octant_fetches_slice1,2995
+rtu_top-b,bench_octant_fetches_slice2,2149
+rtu_top-b,bench_octant_fetches_slice3,2092
+rtu_top-b,bench_rays,64
+rtu_top-b,bench_steady_end_ns,9009.3
+rtu_top-b,bench_steady_start_ns,5387.3
+rtu_top-b,cell_area_um2,1950.42
+rtu_top-b,core_area_um2,102172
+rtu_top-b,die_area_um2,103715
+rtu_top-b,excepted_endpoints,0
+rtu_top-b,exceptions,2
+rtu_top-b,fetch_rate_per_64_rays,3.651
+rtu_top-b,hold_slack_ns,0.001397
+rtu_top-b,period_ns,1.176
+rtu_top-b,power_mw,89.4948
+rtu_top-b,revb_cells_changed,4
+rtu_top-b,setup_slack_ns,0.067093
+rtu_top-b,synth_cells,6061
+rtu_top-b,timed_endpoints,14538
+rtu_top-b,wire_length_um,348565
