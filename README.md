@@ -16,60 +16,67 @@ slices around it and the PLL keep-out in the southeast corner.
 
 ## Targets and results
 
-Figures from the whole sign-off runs of the final layouts: the slice at
-commit 74f36dc (slice-5), the scheduler's ECO layout at commit 4a11190
-(sched-5) and the top's ECO layout with its bump map at commit 7e1a704
-(top-15, the layout of top-14), recorded in
-`runs/rtu_slice_route.rst`, `runs/rtu_sched_route.rst` and
-`runs/rtu_top_route.rst`, and from the testbench at commit 0af5a6b. Timing
-is sign-off's, at SS (0.63 V, 100 C) and FF with 5% OCV, extracted
-parasitics and propagated clocks. The SRAMs have a typical view only, so
-figures on their paths are estimates.
+The base, revision A (the A-stepping), is frozen at commit 584595e. A clean
+clone of that commit with an empty build folder ran `make -j2 signoff
+SIGNOFF_ARGS=--record` (see Test command), and its figures are the
+revision-A column: the slice's layout slice-5 (unchanged since), the
+scheduler's sched-6 and the top's top-16 (`runs/runs.rst`). Revision B (the
+B-stepping) is the hold and slew ECO on those databases (`runs/revb_eco.rst`),
+built and signed off in the working build from commit 6238429; it has not
+yet been rebuilt from a clean clone. Timing is sign-off's, at SS (0.63 V,
+100 C) and FF with 5% OCV, extracted parasitics and propagated clocks. The
+SRAMs have a typical view only, so figures on their paths are estimates.
 
-| Target | Required | Measured | State |
-|---|---|---|---|
-| core_clk, setup | 850 MHz (1.176 ns), WNS 0 or better | slice +229.7 ps, scheduler +50.7 ps, top +32.3 ps; flat +31.5 ps | met at every level |
-| Hold, base revision | 5 ps uncertainty, 0 or better | slice +4.2 ps, scheduler +4.5 ps, top +6.8 ps; flat +5.9 ps | met |
-| Parent-fetch loop | 8 cycles or less | 7 cycles (`+test=latency`: 14 box to box, 21 through a parent fetch) | met |
-| Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | met |
-| RAYS | 48 to 96 | 64 | frozen |
-| Cells, all levels routed | about 110,000 | 102,768 (4 x 4,338 + 70,386 + 15,030) | own check passes |
-| Clock-path slew | 80 ps at every tree pin | slice 60.4 ps, scheduler 79.8 ps, top 62.0 ps | met |
-| Data transition | 150 ps (110 ps on crossing and port nets) | electrical passes at every level | met |
-| SLVT | 25% of cells at most | 5.7% at most | met |
-| Hold buffers | under 10% of cell area per level | 6.67% at most (slice) | met |
-| Static IR drop | 1% per partition, 2% at the top | 0.19% slice, 0.23% scheduler; top 1.81% (VDD) and 1.996% (VSS) in sign-off, 0.98% and 0.77% by the own check | met, the top's VSS by 0.004% |
-| DRC, LVS, routing | clean | clean at every level (top: drc, lvs and routing pass at top-15) | met |
-| Flat timing of the hierarchy | met at every corner | setup +31.5 ps, hold +5.9 ps (own check) | met |
-| Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | met |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched and rtu_top: SIGNOFF PASS | signed off |
+| Target | Revision A: required | Revision A: measured | Revision B: required | Revision B: measured |
+|---|---|---|---|---|
+| core_clk, setup at SS | 850 MHz, setup uncertainty 35 ps, WNS 0 or better | slice +229.7, scheduler +48.8, top +67.1 ps; flat +26.4 ps | same | slice +229.2, scheduler +30.5, top +67.1 ps; flat +14.2 ps |
+| Hold, SS and FF | 5 ps uncertainty, 0 or better | slice +4.2, scheduler +5.6, top +5.4 ps; flat +5.9 ps | 10 ps uncertainty | slice +1.8, scheduler +3.3, top +1.4 ps; flat +5.1 ps |
+| Data transition | 150 ps | sign-off's electrical passes | 110 ps | electrical passes; own check 95.3 ps at worst |
+| Clock-path slew | 80 ps at every tree pin | slice 60.4, scheduler 64.9, top 62.7 ps | 80 ps | 64.8 ps at worst |
+| Hold buffers | under 10% of cell area per level | 6.67% at most (slice) | same | 6.80% at most (slice) |
+| SLVT | 25% of cells at most | 7.1% at most | same | 7.1% at most |
+| Static IR drop | 3% a rail, 1% per partition and 2% at the top | slice 0.19%, scheduler 0.21%; top 1.49% (VDD) and 1.67% (VSS) | same | top 1.49% and 1.67% in sign-off, 0.40% and 0.54% by the own check; partitions 0.19% and 0.21% |
+| ECO changes | | | 4% of each level's cells, cells moved locally | slice 59 of 173, scheduler 637 of 2,844, top 4 of 602; no cell moved over 0.76 um |
+| Frozen | | | clock tree, macros, pins, outline; logic unchanged | sign-off's frozen and equiv pass at every level |
+| DRC, LVS, routing | clean | clean at every level | clean | clean at every level |
+| Parent-fetch loop | 8 cycles or less | 7 cycles (`+test=latency`) | same | same RTL |
+| Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL |
+| Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 |
+| Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS (working build, not yet from a clean clone) |
+
+The base keeps room for the ECO revision: the scheduler's clock tree was
+rebuilt so that no tree pin reads over 76 ps at SS (64.9 ps), and the top's
+drop reads 1.8% or less on both nets in sign-off. The reach of the ECO was
+measured on the base before the freeze (`runs/eco_reach.rst`).
 
 ## What is closed and open
 
 | Item | State |
 |---|---|
-| Specification, interfaces, integration notes, review table (`doc/`) | written |
+| Specification, interfaces, integration notes, review table (`doc/`) | written; the dispatch queue's latency and tag reuse are stated |
 | Reference model and test cases (`model/`, `tests/cases/`) | written, self-test passes |
 | RTL of every level at full size | frozen at d91b7eb, RAYS 64 (`doc/plan.rst`, RTL freeze) |
 | Testbench, twelve runs | all pass in Verilator and in the project's simulator, and in gate simulation at every level |
-| Coverage and mutants | 100% of lines, 99.4% of branches at the top; mutants caught 30/30, 30/30 and 28/30; coverage runs in CI |
-| Constraints per level and mode | written; sdc, constrained and exceptions pass at every level |
-| Placement, clock trees, routing, GDS of every level | done; the scheduler and the top end in a scripted ECO stage |
-| Whole sign-off of the partitions | rtu_slice SIGNOFF PASS (74f36dc); rtu_sched SIGNOFF PASS (sched-5, 4a11190); both again in the clean-clone rebuild at f17fb07 |
-| Whole sign-off of the top | SIGNOFF PASS (top-15, 7e1a704): 29 checks pass, gate simulation, drop, DRC and LVS included |
-| Project's own checks (`doc/owncheck.rst`) | all pass at 6_final, the top's drop check included |
-| Hand-off | not started |
+| Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI |
+| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from a clean clone; own checks pass at `6_final` |
+| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level in the working build at 6238429; own checks pass; every final netlist equivalent to the RTL; not yet rebuilt from a clean clone |
+| Hand-off views (`make handoff`) | revision A built and read back; revision B built and read back (both at bebfc2e's working build) |
+| Release 1.0 | not run: revision B has not yet been signed off from a clean clone |
 
-No sign-off item is open, so there is no `signoff/pending`. The top's drop
-passes sign-off with little room (1.9964% on VSS against 2%). Sign-off's
+No sign-off item is open, so there is no `signoff/pending`. Sign-off's drop
 solver draws each partition's whole current at the middle of each of its M6
-pin shapes, which reads high. The own check `ir_partitions`, whose solver
-spreads that current along the pins and matched a hand solve within 3%,
-reads 0.98% and 0.77%. An earlier version of that check, solved in another
-engine with the pins in pieces, read about three times too low and hid a
-2.13% miss on VSS under the old bump map (Molfetta-RTU own checks, Static
-drop at the top). The bumps now form a checkerboard (Molfetta-RTU
-integration notes, Power).
+pin shapes, which reads higher than the own check `ir_partitions`, whose
+solver spreads that current along the pins (Molfetta-RTU own checks, Static
+drop at the top).
+
+Known weaknesses are listed in `tb/README.rst` (the testbench), in
+`doc/owncheck.rst` (Not covered) and in the run records. Among them: the
+scheduler's `scan_out` budget (60% of the period inside) and the top's (40%
+outside the top) count on the same time on the one path that runs from the
+scheduler's last scan flop to the top's `scan_out[7]` without a register;
+revision A meets it, and revision B's ECO keeps each partition's port paths
+at their base slack for that reason.
 
 ## Test command
 
@@ -80,26 +87,24 @@ every level, the layout flow of the node slice through global placement with its
 checks, the equivalence of that netlist with the RTL, the early constraint
 checks on every level, the floorplan check and the own checks on their
 failing examples, and the model's self-test.
-`.ci/run` calls it. The testbench alone runs with `tb/run.sh`, and
+`.ci/run` calls it; from a clean clone at commit bebfc2e with an empty HOME
+it passed all 12 steps in 19 minutes. The testbench alone runs with `tb/run.sh`, and
 `python3 -m model.selftest` checks the reference model.
 
 The full build is `make signoff`: synthesis, the layout flow of every level
 to GDS (with the ECO stage of the scheduler and the top), the whole sign-off
-run of each level, partitions first, and then the own checks at `6_final`
-with the drop check's bad input. `make -j2 signoff` runs the two partitions
-side by side, four threads each.
+run of each level, partitions first, and the own checks at `6_final` with
+their bad inputs; then revision B (`make signoff-b`): the ECO of every level,
+its three sign-off runs and its own checks. `make signoff-a` builds revision
+A alone. `make -j2` runs the two partitions side by side, four threads each,
+and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` builds
+the hand-off views of both revisions into `build/handoff` (doc/integration.rst,
+Hand-off).
 
-A clean clone at commit f17fb07, with an empty build folder, ran
-`make -j2 signoff` end to end in 2 h 11 min (exit status 0): rtu_slice and
-rtu_sched SIGNOFF PASS, rtu_top SIGNOFF OPEN with 29 checks passed and only
-ir open (the `tool:` row of that commit, 3.27% and 2.88% again), every own
-check passed at `6_final`, and the drop check failed on its bad input. That
-run came before the bump map was changed; the layouts have not changed
-since. Every level's
-final DEF and netlist came out identical to those of slice-5, sched-5 and
-top-14, the GDS identical but for its time stamps, and every sign-off
-figure equal to those runs' except the simulators' run times. The record
-check passed against `runs/signoff.csv`.
+The clean clone at commit 584595e (revision A only, since the revision-B
+stage came later) ran `make -j2 signoff SIGNOFF_ARGS=--record` end to end in
+2 h 18 min with exit status 0: SIGNOFF PASS at every level, every own check
+passed at `6_final`, and the drop check failed on its bad input.
 
 ## Required tools
 
@@ -120,6 +125,7 @@ check passed against `runs/signoff.csv`.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement scripts and checks |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations, limits and the pending list |
+| `signoff/` | sign-off configurations and limits (`signoff/revb/` for revision B) |
+| `eco/` | how revision B is built; RTL or test patches of a revision (none) |
 | `doc/` | specification and notes |
 | `runs/` | run table and records |
