@@ -94,8 +94,9 @@ it passed all 12 steps in 19 minutes. The testbench alone runs with `tb/run.sh`,
 The full build is `make signoff`: synthesis, the layout flow of every level
 to GDS (with the ECO stage of the scheduler and the top), the whole sign-off
 run of each level, partitions first, and the own checks at `6_final` with
-their bad inputs; then revision B (`make signoff-b`): the ECO of every level,
-its three sign-off runs and its own checks. `make signoff-a` builds revision
+their bad inputs, and the equivalence tool on every final netlist; then
+revision B (`make signoff-b`): the ECO of every level, its three sign-off
+runs, its own checks and the equivalence of its final netlists. `make signoff-a` builds revision
 A alone. `make -j2` runs the two partitions side by side, four threads each,
 and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` builds
 the hand-off views of both revisions into `build/handoff` (doc/integration.rst,
@@ -103,7 +104,7 @@ Hand-off).
 
 The clean clone at commit 584595e (revision A only, since the revision-B
 stage came later) ran `make -j2 signoff SIGNOFF_ARGS=--record` end to end in
-2 h 18 min with exit status 0: SIGNOFF PASS at every level, every own check
+2 h 18 min, and make ended without an error: SIGNOFF PASS at every level, every own check
 passed at `6_final`, and the drop check failed on its bad input.
 
 ## Required tools
