@@ -309,7 +309,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow
 route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
 
 # Whole sign-off of every level from its final layout, partitions first: the
-# top's run needs theirs to have passed on the same GDS. One run at a time.
+# top's run needs theirs to have passed on the same GDS. Each run has its own
+# folder and a fixed thread count; with make -j the two revisions' runs go
+# side by side, since B needs only A's final databases and views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
@@ -318,7 +320,10 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(call flow_final_do
   $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)))
 
-signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml
+# The top's run reads the partitions' runs under build/signoff: it waits for
+# both revisions' partition runs, so that no folder is being emptied under it
+signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml \
+    | $(if $(filter signoff,$(MAKECMDGOALS)),$(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))))
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top
 
 # Revision B, the ECO on the frozen base, in configurations of its own
@@ -327,19 +332,48 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level)-b: $(FLOW_WORK)/$(lev
   signoff run signoff/revb/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)-b))
 
 signoff-rtu_top-b: $(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))) $(FLOW_WORK)/rtu_top/revb.done \
-    signoff/rtu_top.bumps.toml
+    signoff/rtu_top.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),$(addprefix signoff-,$(FLOW_PARTITIONS)))
 	signoff run signoff/revb/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top-b
 
-.PHONY: signoff signoff-a signoff-b $(addprefix signoff-,$(FLOW_LEVELS)) $(addsuffix -b,$(addprefix signoff-,$(FLOW_LEVELS)))
-signoff-a: signoff-rtu_top
+# Own checks and the equivalence tool after the runs, one revision at a time
+define signoff_own_a
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final
 	$(MAKE) --no-print-directory owncheck-selftest-layout OWNCHECK_STAGE=6_final
 	$(MAKE) --no-print-directory $(addprefix equiv-final-,$(FLOW_LEVELS))
-
-signoff-b: signoff-rtu_top-b
+endef
+define signoff_own_b
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B
 	$(MAKE) --no-print-directory $(addprefix equiv-revb-,$(FLOW_LEVELS))
+endef
 
-# Both revisions, A first: B starts from A's final databases
-signoff: signoff-a
-	$(MAKE) --no-print-directory signoff-b
+.PHONY: signoff signoff-a signoff-b $(addprefix signoff-,$(FLOW_LEVELS)) $(addsuffix -b,$(addprefix signoff-,$(FLOW_LEVELS)))
+signoff-a: signoff-rtu_top
+	$(signoff_own_a)
+
+signoff-b: signoff-rtu_top-b
+	$(signoff_own_b)
+
+# Both revisions: the six runs, then the own checks of A and of B
+signoff: signoff-rtu_top signoff-rtu_top-b
+	$(signoff_own_a)
+	$(signoff_own_b)
+
+# Release: every configuration again with the release bars, each in a folder
+# of its own under build/release, once make signoff has passed (make signoff
+# release runs both). The tops' runs read the partitions' runs under
+# build/signoff.
+SIGNOFF_CONFIGS := $(FLOW_LEVELS) $(addprefix revb/,$(FLOW_LEVELS))
+signoff_config_name = $(subst revb/,,$(1))$(if $(findstring revb/,$(1)),-b)
+release_targets := $(foreach config,$(SIGNOFF_CONFIGS),release-$(call signoff_config_name,$(config)))
+
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval release-$(call signoff_config_name,$(config)): ; \
+  signoff run signoff/$(config).toml -j $(SIGNOFF_THREADS) --release --out build/release/$(call signoff_config_name,$(config))))
+
+# Given with make signoff, each release run follows its level's run; a top's
+# release run follows its partitions' release runs
+$(if $(filter signoff,$(MAKECMDGOALS)),$(foreach target,$(release_targets),$(eval $(target): $(subst release-,signoff-,$(target)))))
+release-rtu_top: | $(addprefix release-,$(FLOW_PARTITIONS))
+release-rtu_top-b: | $(addsuffix -b,$(addprefix release-,$(FLOW_PARTITIONS)))
+
+.PHONY: release $(release_targets)
+release: $(release_targets)
