@@ -226,6 +226,14 @@ extracted wires. Without it, the first runs read about 445 ps of false setup
 and hold misses at the ports, which is how far the registers' clocks arrive
 behind the clock port at the slow corner.
 
+A path from an input to an output has both budgets counted from one
+register's clock pin. The layout tool's timer takes that pin's late arrival
+for the input and its early arrival for the output, with no reconvergence
+credit, so such a path reads about 84 ps worse here than in sign-off, whose
+timer takes the late arrival at both ends. The top's worst setup path here,
+``core_rst_n`` to ``done_valid`` at +26.4 ps, is that case: sign-off reads
+it at +108.7 ps (``runs/eco_reach.rst``, The frozen base).
+
 The check fails when any netlist or SPEF is missing. ``OWNCHECK_FLAT_TRIAL=1``
 times the netlists without parasitics to try the run before routing, and its
 result is still a failure.

@@ -159,9 +159,36 @@ scheduler keeps the least setup after the trial (+17.3 ps in the flow mode),
 so its ECO recovers setup by resizing after the hold repair.
 
 The top's setup at SS reads +24.6 ps here, where sign-off read +67.1 ps on
-the same layout. The own flat timing check reads +26.4 ps, on the path from
-the ``core_rst_n`` input to the ``done_valid`` output, which sign-off's port
-budgets time differently; the cause of the difference was not traced.
+the same layout. The own flat timing check reads +26.4 ps. Both worst paths
+run from the ``core_rst_n`` input to the ``done_valid`` output, which
+sign-off times at +108.7 ps, and the gap on that path was traced in the
+functional mode at SS. Both port budgets count from one register's clock pin
+(``-reference_pin``). The layout tool's timer launches from that pin's late
+arrival and captures at its early arrival, with no reconvergence credit,
+while sign-off's timer (OpenSTA) takes the late arrival at both ends, so
+there the latency cancels:
+
+=====================================  ==========  ==========  ==========
+Port to port, SS, functional (ps)      Sign-off    Flat check  This trial
+=====================================  ==========  ==========  ==========
+Reference pin, launch (late)           563.7       562.7       566.9
+Logic, ``core_rst_n`` to ``done_valid``  209.1       207.7       209.1
+Reference pin, capture                 563.7       479.0       482.8
+Slack                                  +108.7      +26.4       +24.6
+=====================================  ==========  ==========  ==========
+
+Of the 82.3 ps between sign-off and the flat check, 83.7 ps is that choice
+of arrival and 1.4 ps comes back from the flow's extraction. Timed with
+derates of 1.0, the layout tool reads the path at +88.3 ps, so about 52 ps
+of the split is the 5% derate and 32 ps an early and late spread at the pin
+that was not traced further. On sign-off's own worst path (``load_valid`` to
+the load gate's clock gate enable, +67.1 ps) the flat check reads +67.4 ps
+and this trial +64.1 ps. The layout tool's figures are therefore pessimistic
+on every path from an input to an output, and stricter on paths to an
+output, but they are not a miss. The 14 ps between the flat check's next
+path inside the scheduler (+38.2 ps at ``req_data_q[92]``) and the
+scheduler's own sign-off (+52.5 ps) was not traced, nor were the shift mode
+and FF.
 
 What was not checked
 --------------------
