@@ -312,7 +312,9 @@ files. Those are sign-off's, on the same final databases. The top's abstract
 and timing view have not been used by a parent, and the top's timing view has
 not been compared with flat timing.
 
-Both revisions were handed off in full from the working build at commit
-bebfc2e (``make handoff``, about a minute): every file of every level was
-built and read back with no failure. Revision B's partitions keep the base's
-abstracts byte for byte.
+Both revisions were handed off in full from a clean clone at commit
+cb11bb3, after its ``make signoff`` (``make -j2 handoff``, under two
+minutes): every file of every level was built and read back with no
+failure, and each equals the one built earlier in the working build at
+bebfc2e, except the GDS files, which differ only in the dates of their
+records. Revision B's partitions keep the base's abstracts byte for byte.

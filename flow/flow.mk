@@ -360,8 +360,7 @@ signoff: signoff-rtu_top signoff-rtu_top-b
 
 # Release: every configuration again with the release bars, each in a folder
 # of its own under build/release, once make signoff has passed (make signoff
-# release runs both). The tops' runs read the partitions' runs under
-# build/signoff.
+# release runs both). A top's release run reads its partitions' release runs.
 SIGNOFF_CONFIGS := $(FLOW_LEVELS) $(addprefix revb/,$(FLOW_LEVELS))
 signoff_config_name = $(subst revb/,,$(1))$(if $(findstring revb/,$(1)),-b)
 release_targets := $(foreach config,$(SIGNOFF_CONFIGS),release-$(call signoff_config_name,$(config)))

@@ -97,6 +97,11 @@ netlist of every level are the same in both builds)::
     PASS  goals        8 of 8 items passed
     SIGNOFF PASS rtu_top-b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+A clean clone at commit cb11bb3 later rebuilt both revisions with ``make -j4
+signoff release SIGNOFF_ARGS=--record``, and the three revision-B runs said
+SIGNOFF PASS there with the same figures (``runs.rst``, Rebuild from a clean
+clone), and again with the release bars.
+
 =====================================  ===========  ===========  ===========
 Sign-off figure, revision B            rtu_slice    rtu_sched    rtu_top
 =====================================  ===========  ===========  ===========

@@ -48,13 +48,54 @@ top-6 and top-8 stopped in global routing (GRT-0116). top-9 and top-12 are
 the flow's own report of the routed top (extracted, the DRC figure the
 router's); top-10 and top-13 are sign-off's. top-15 is top-14's layout with the
 bumps in a checkerboard, and the first whole run of the top to say SIGNOFF
-PASS. sched-6 and top-16 are the frozen base, revision A, from the clean clone
-at commit 584595e. The rows marked B are revision B, the ECO on that base,
-from the working build; their hold is timed with revision B's 10 ps of
-uncertainty, and their overflow was not recorded.
+PASS. sched-6 and top-16 are the frozen base, revision A. The rows marked B
+are revision B, the ECO on that base; their hold is timed with revision B's
+10 ps of uncertainty, and their overflow was not recorded. Both revisions
+were rebuilt from a clean clone at commit cb11bb3 with the same figures
+(below).
 
 Rebuild from a clean clone
 --------------------------
+
+A clean clone at commit cb11bb3 ran ``make -j4 signoff release
+SIGNOFF_ARGS=--record`` from an empty build folder in 3 h 35 min, and make
+ended without an error. It built revision A, ran the revision-B ECO on A's
+final databases, and ran the six configurations, four threads each, the
+two revisions side by side::
+
+    SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_slice-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched-b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_top-b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equalled the one in ``signoff.csv``, so ``--record`` left the
+file unchanged: the layouts of both revisions rebuild exactly from the
+committed files. The own checks at ``6_final`` passed for revision A
+(flat setup +26.4 ps and hold +5.9 ps, clock-path slew 64.9 ps, drop 0.40%
+and 0.54%) and for revision B (flat +14.2 and +5.1 ps, clock-path slew
+64.8 ps, data slew 95.3 ps, drop 0.40% and 0.54%), the drop and data slew
+checks failed on their bad inputs, and the equivalence tool proved all six
+final netlists equal to the RTL. Each configuration then ran again with the
+release bars (Release 1.0 in the README), the tops' runs reading the
+partitions' release runs::
+
+    SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_slice-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_sched-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_top-b: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs add the check of the recorded figures, which passed in all
+six. In the same clone, ``make handoff`` built the views of both revisions
+and read them back, and each file but the GDS equals the working build's
+byte for byte; the GDS files differ only in the dates of their library and
+structure records.
+
+The run at commit 584595e below is the freeze of revision A.
+
 
 A clean clone at commit 584595e, the frozen base, ran ``make -j2 signoff
 SIGNOFF_ARGS=--record`` from an empty build folder in 2 h 18 min, and make

@@ -16,14 +16,14 @@ slices around it and the PLL keep-out in the southeast corner.
 
 ## Targets and results
 
-The base, revision A (the A-stepping), is frozen at commit 584595e. A clean
-clone of that commit with an empty build folder ran `make -j2 signoff
-SIGNOFF_ARGS=--record` (see Test command), and its figures are the
-revision-A column: the slice's layout slice-5 (unchanged since), the
-scheduler's sched-6 and the top's top-16 (`runs/runs.rst`). Revision B (the
-B-stepping) is the hold and slew ECO on those databases (`runs/revb_eco.rst`),
-built and signed off in the working build from commit 6238429; it has not
-yet been rebuilt from a clean clone. Timing is sign-off's, at SS (0.63 V,
+The base, revision A (the A-stepping), is frozen at commit 584595e.
+Revision B (the B-stepping) is the hold and slew ECO on its final databases
+(`runs/revb_eco.rst`). A clean clone of commit cb11bb3 with an empty build
+folder ran `make -j4 signoff release SIGNOFF_ARGS=--record` (see Test
+command), which rebuilt both revisions and signed off all six
+configurations; the figures below are that run's, and equal those of the
+earlier runs named in `runs/runs.rst` (slice-5, sched-6 and top-16 for A;
+slice-b, sched-b and top-b for B). Timing is sign-off's, at SS (0.63 V,
 100 C) and FF with 5% OCV, extracted parasitics and propagated clocks. The
 SRAMs have a typical view only, so figures on their paths are estimates.
 
@@ -43,7 +43,13 @@ SRAMs have a typical view only, so figures on their paths are estimates.
 | Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL |
 | Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS (working build, not yet from a clean clone) |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars |
+
+The flat figures are the own flat timing check's. On a path from an input
+to an output its timer reads about 84 ps below sign-off, since it captures
+the port budgets' reference register at its early clock arrival; the top's
+flat worst path (`core_rst_n` to `done_valid`) is such a path, which
+sign-off reads at +108.7 ps (`runs/eco_reach.rst`, The frozen base).
 
 The base keeps room for the ECO revision: the scheduler's clock tree was
 rebuilt so that no tree pin reads over 76 ps at SS (64.9 ps), and the top's
@@ -59,10 +65,10 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | RTL of every level at full size | frozen at d91b7eb, RAYS 64 (`doc/plan.rst`, RTL freeze) |
 | Testbench, twelve runs | all pass in Verilator and in the project's simulator, and in gate simulation at every level |
 | Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI |
-| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from a clean clone; own checks pass at `6_final` |
-| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level in the working build at 6238429; own checks pass; every final netlist equivalent to the RTL; not yet rebuilt from a clean clone |
-| Hand-off views (`make handoff`) | revision A built and read back; revision B built and read back (both at bebfc2e's working build) |
-| Release 1.0 | not run: revision B has not yet been signed off from a clean clone |
+| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass at `6_final` |
+| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
+| Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3 |
+| Release 1.0 | built and signed off from commit cb11bb3; the six release runs say SIGNOFF PASS (Release 1.0 below) |
 
 No sign-off item is open, so there is no `signoff/pending`. Sign-off's drop
 solver draws each partition's whole current at the middle of each of its M6
@@ -78,6 +84,30 @@ scheduler's last scan flop to the top's `scan_out[7]` without a register;
 revision A meets it, and revision B's ECO keeps each partition's port paths
 at their base slack for that reason.
 
+## Release 1.0
+
+Release 1.0 was built and signed off from commit cb11bb3 (tag
+`release-1.0`); later commits change only documents, run records and one
+comment in the flow's makefile. A clean clone of that
+commit with an empty build folder ran `make -j4 signoff release
+SIGNOFF_ARGS=--record` in 3 h 35 min. Every configuration said SIGNOFF PASS
+in its sign-off run and again with the release bars:
+
+| Configuration | Sign-off run | Release run |
+|---|---|---|
+| rtu_slice | PASS, 28 checks | PASS, 29 checks |
+| rtu_sched | PASS, 27 checks | PASS, 28 checks |
+| rtu_top | PASS, 29 checks | PASS, 30 checks |
+| rtu_slice-b | PASS, 29 checks | PASS, 30 checks |
+| rtu_sched-b | PASS, 28 checks | PASS, 29 checks |
+| rtu_top-b | PASS, 30 checks | PASS, 31 checks |
+
+The release runs add the check of the figures recorded in
+`runs/signoff.csv`, which the recording runs leave out. The own checks of
+both revisions passed and the equivalence tool proved all six final
+netlists equal to the RTL in the same run. The release note
+(`doc/release.rst`) says what each revision is and how to rebuild it.
+
 ## Test command
 
     make ci
@@ -91,21 +121,22 @@ failing examples, and the model's self-test.
 it passed all 12 steps in 20 minutes. The testbench alone runs with `tb/run.sh`, and
 `python3 -m model.selftest` checks the reference model.
 
-The full build is `make signoff`: synthesis, the layout flow of every level
-to GDS (with the ECO stage of the scheduler and the top), the whole sign-off
-run of each level, partitions first, and the own checks at `6_final` with
-their bad inputs, and the equivalence tool on every final netlist; then
-revision B (`make signoff-b`): the ECO of every level, its three sign-off
-runs, its own checks and the equivalence of its final netlists. `make signoff-a` builds revision
-A alone. `make -j2` runs the two partitions side by side, four threads each,
-and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` builds
-the hand-off views of both revisions into `build/handoff` (doc/integration.rst,
-Hand-off).
+The full build is `make signoff`. It synthesizes every level, runs the
+layout flow of revision A to GDS (with the ECO stage of the scheduler and the
+top) and the revision-B ECO on A's final databases, partitions first, and
+then the six sign-off runs, each level's partitions before its top. With
+`make -j4` the two revisions' runs go side by side, four threads each. After
+the runs come the own checks of each revision at `6_final` (revision A's with
+their bad inputs) and the equivalence tool on every final netlist.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `make signoff-a` and
+`make signoff-b` run one revision, and `make release` runs the six
+configurations again with the release bars into `build/release`. `make
+handoff` builds the hand-off views of both revisions into `build/handoff`
+(doc/integration.rst, Hand-off).
 
-The clean clone at commit 584595e (revision A only, since the revision-B
-stage came later) ran `make -j2 signoff SIGNOFF_ARGS=--record` end to end in
-2 h 18 min, and make ended without an error: SIGNOFF PASS at every level, every own check
-passed at `6_final`, and the drop check failed on its bad input.
+A clean clone at commit cb11bb3 ran `make -j4 signoff release
+SIGNOFF_ARGS=--record` end to end in 3 h 35 min, and make ended without an
+error (Release 1.0 below).
 
 ## Required tools
 
