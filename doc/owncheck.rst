@@ -100,7 +100,7 @@ How to run
      - ``data_slew``, 12 sessions (three levels, two corners, two modes); part
        of ``make owncheck`` for revision B only
    * - ``make owncheck-selftest``
-     - every script on its bad input in ``tests/owncheck``, and passes only
+     - every script on its bad input in ``tests/cases/owncheck``, and passes only
        when each fails with its expected message
    * - ``make owncheck-selftest-layout``
      - the drop and data slew checks on their bad inputs, which need the

@@ -248,7 +248,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval check-floorplan-placed-$(level): $(FLOW_WO
 
 # The check must fail on a configuration that puts the links on the wrong edge
 check-floorplan-test: $(FLOW_WORK)/rtu_slice/global.done
-	@if $(call check_floorplan,rtu_slice,3_3_place_gp,tests/floorplan/wrong_pin_side.mk) \
+	@if $(call check_floorplan,rtu_slice,3_3_place_gp,tests/cases/floorplan/wrong_pin_side.mk) \
 	    > $(FLOW_WORK)/check_floorplan_test.log 2>&1; then \
 	  echo "check-floorplan-test: the check passed a wrong pin side"; exit 1; \
 	elif ! grep -q "pin side PIN_EDGE_LINKS is top" $(FLOW_WORK)/check_floorplan_test.log; then \

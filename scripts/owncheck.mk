@@ -255,9 +255,9 @@ owncheck-ir-partitions:
 	  signoff/rtu_top.bumps.toml,$(owncheck_ir_work)) > $(owncheck_ir_work)/rtu_top_$(net).log 2>&1;) true
 	@python3 scripts/session_verdict.py ir_partitions $(owncheck_ir_logs) --figure 'worst drop in %:max:\(([0-9.]+)% of'
 
-# Each check must fail on its bad input in tests/owncheck, with its message
+# Each check must fail on its bad input in tests/cases/owncheck, with its message
 OWNCHECK_SELFTEST := $(BUILD)/owncheck/selftest
-owncheck_bad := tests/owncheck
+owncheck_bad := tests/cases/owncheck
 owncheck_selftests := scan-shift reset census-slvt census-hold census-utilization census-total \
   clock-slew clock-slew-limit flat-timing
 

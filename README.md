@@ -153,7 +153,7 @@ error (Release 1.0 below).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the project's SRAM model |
 | `model/` | reference model, case generator and rate estimate |
-| `tests/` | generated cases and the floorplan check's bad input |
+| `tests/` | generated cases, and the bad inputs of the own checks and the floorplan check |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement scripts and checks |
 | `tools/` | everything that names a particular tool |
