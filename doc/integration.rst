@@ -170,8 +170,11 @@ corners loaded the fast view takes the slow clock-to-output. It comes from the
 functional mode without ``set_driving_cell``, because the model would
 otherwise count the port driver into every arc. The partitions' views are the
 ones the top was built with. The top's view comes from its
-handed-off functional SDC with the driver lines taken out. Its outputs
-s_axi_bresp[1:0] are constant and have no timing arc.
+handed-off functional SDC with the driver lines taken out. The AXI
+registers answer OKAY or SLVERR only, so s_axi_bresp[0] and s_axi_rresp[0]
+are tied low and are the only outputs without a timing arc, at every corner
+of both revisions. s_axi_bresp[1] and s_axi_rresp[1] carry the error and
+have arcs from axi_clk like the other AXI outputs.
 
 The PDK has one set of extraction rules, so the three SPEF files of a level
 are the same extraction, and only the Liberty differs between corners. The
