@@ -18,25 +18,25 @@ synth_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GATESYN ?= gatesyn
 SYNTH_EFFORT ?= high
 
-# One level: $(1) is its name. The stamp holds a hash of every input, and is
-# rewritten only when that hash changes, so synthesis reruns on a change of
-# content and not of date.
+# One configuration: $(1) is its name and $(2) its design. The stamp holds a
+# hash of every input, and is rewritten only when that hash changes, so
+# synthesis reruns on a change of content and not of date.
 define synth_level
 synth_dir_$(1) := $(BUILD)/$(1)/synth
-synth_inputs_$(1) := $(files_$(1)) $(wildcard constraints/$(1)*.sdc) tools/synth.tcl tools/synth.mk
+synth_inputs_$(1) := $(files_$(2)) $(wildcard $(constraints_$(1))*.sdc) tools/synth.tcl tools/synth.mk
 
 $$(synth_dir_$(1))/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(synth_inputs_$(1)) && \
-	   echo "top $(1) files $$(files_$(1)) boxes $$(blackboxes_$(1)) effort $$(SYNTH_EFFORT)" && \
+	   echo "top $(2) files $$(files_$(2)) boxes $$(blackboxes_$(1)) effort $$(SYNTH_EFFORT)" && \
 	   echo "libs $$(synth_libs) lefs $$(synth_lefs)" && \
 	   $$(GATESYN) --version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$$(synth_dir_$(1))/$(1).v: $$(synth_dir_$(1))/inputs.sha256
+$$(synth_dir_$(1))/$(2).v: $$(synth_dir_$(1))/inputs.sha256
 	@echo "synthesis of $(1), log in $$(synth_dir_$(1))/synth.log"
 	@rm -rf $$(synth_dir_$(1))/stages
-	@SYNTH_TOP=$(1) SYNTH_OUT=$$(synth_dir_$(1)) SYNTH_FILES="$$(files_$(1))" \
+	@SYNTH_TOP=$(2) SYNTH_OUT=$$(synth_dir_$(1)) SYNTH_FILES="$$(files_$(2))" \
 	SYNTH_BLACKBOXES="$$(blackboxes_$(1))" SYNTH_SDC=$$(sdc_$(1)) \
 	SYNTH_LIBS="$$(synth_libs)" SYNTH_LEFS="$$(synth_lefs)" SYNTH_THREADS=$$(THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) \
 	$$(GATESYN) tools/synth.tcl > $$(synth_dir_$(1))/synth.log 2>&1 || { tail -20 $$(synth_dir_$(1))/synth.log; exit 1; }
@@ -44,21 +44,21 @@ $$(synth_dir_$(1))/$(1).v: $$(synth_dir_$(1))/inputs.sha256
 	@cat $$(synth_dir_$(1))/counts.txt
 
 # The layout flow's constraints (scan_en free) and, for a partition, those for its timing views
-$$(synth_dir_$(1))/$(1).sdc: constraints/$(1)_flow.sdc
+$$(synth_dir_$(1))/$(2).sdc: $(constraints_$(1))_flow.sdc
 	@mkdir -p $$(@D)
 	@printf 'source %s\n' $$(abspath $$<) > $$@
 
-$$(synth_dir_$(1))/$(1)_view.sdc: constraints/$(1)_view.sdc
+$$(synth_dir_$(1))/$(2)_view.sdc: $(constraints_$(1))_view.sdc
 	@mkdir -p $$(@D)
 	@printf 'source %s\n' $$(abspath $$<) > $$@
 
-synth-$(1): $$(synth_dir_$(1))/$(1).v $$(synth_dir_$(1))/$(1).sdc
+synth-$(1): $$(synth_dir_$(1))/$(2).v $$(synth_dir_$(1))/$(2).sdc
 .PHONY: synth-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call synth_level,$(level),$(top_$(level)))))
 
-$(foreach level,$(PARTITIONS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level)_view.sdc))
+$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(top_$(level))_view.sdc))
 
 synth: $(addprefix synth-,$(LEVELS))
 .PHONY: synth FORCE
