@@ -26,6 +26,19 @@ blackboxes_rtu_top := $(PARTITIONS)
 # Functional constraints, which synthesis reads
 $(foreach level,$(LEVELS),$(eval sdc_$(level) := constraints/$(level)_func.sdc))
 
+# Each configuration's design and the stem of its constraint files
+$(foreach level,$(LEVELS),$(eval top_$(level) := $(level)) $(eval constraints_$(level) := constraints/$(level)))
+
+# The 1 GHz grade of the A-stepping: the same RTL, with configurations,
+# constraints and build folders of its own
+GRADE := 1ghz
+GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
+GRADE_PARTITIONS := $(addsuffix _$(GRADE),$(PARTITIONS))
+$(foreach level,$(LEVELS),$(eval top_$(level)_$(GRADE) := $(level)) \
+  $(eval constraints_$(level)_$(GRADE) := constraints/$(GRADE)/$(level)) \
+  $(eval sdc_$(level)_$(GRADE) := constraints/$(GRADE)/$(level)_func.sdc))
+blackboxes_rtu_top_$(GRADE) := $(PARTITIONS)
+
 all: synth
 .PHONY: all
 

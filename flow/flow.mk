@@ -9,20 +9,30 @@ FLOW_WORK := build/flow
 FLOW_LEVELS := rtu_slice rtu_sched rtu_top
 FLOW_PARTITIONS := rtu_slice rtu_sched
 
+# The 1 GHz grade runs the same stages in folders of its own, build/flow/NAME,
+# with each configuration's settings in flow/NAME/config.mk
+FLOW_GRADE_LEVELS := $(addsuffix _$(GRADE),$(FLOW_LEVELS))
+FLOW_GRADE_PARTITIONS := $(addsuffix _$(GRADE),$(FLOW_PARTITIONS))
+flow_design = $(top_$(1))
+
 flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
 
 # Levels whose last misses are mended on the routed database take their final
 # files from the ECO variant
-FLOW_ECO_LEVELS := rtu_sched rtu_top
+FLOW_ECO_LEVELS := rtu_sched rtu_top rtu_sched_$(GRADE) rtu_top_$(GRADE)
 flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
 flow_final = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
 flow_final_done = $(FLOW_WORK)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,final).done
 
 # Each level's netlist from synthesis, and the flow's SDC, which sources the
 # constraints with scan_en left free
-$(foreach level,$(FLOW_LEVELS),$(eval FLOW_NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
-$(foreach level,$(FLOW_LEVELS),$(eval FLOW_SDC_$(level) ?= build/$(level)/synth/$(level).sdc))
+$(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),$(eval FLOW_NETLIST_$(level) ?= build/$(level)/synth/$(call flow_design,$(level)).v))
+$(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),$(eval FLOW_SDC_$(level) ?= build/$(level)/synth/$(call flow_design,$(level)).sdc))
+
+# A configuration's settings: the grade's own include revision A's
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_CONFIG_$(level) := flow/$(level)/config.mk))
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_CONFIG_$(level)_$(GRADE) := flow/$(level)_$(GRADE)/config.mk flow/$(level)/config.mk))
 
 # What the checks after placement read: the node slice stops at global
 # placement in continuous integration
@@ -47,6 +57,11 @@ FLOW_FLOORPLAN_rtu_top := flow/scripts/top_outline.tcl flow/scripts/top_floorpla
   flow/scripts/scan_swap.tcl flow/scripts/pdn_top.tcl \
   $(foreach level,$(FLOW_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(level).lef \
     $(FLOW_WORK)/$(level)/views/$(level)_slow.lib $(FLOW_WORK)/$(level)/views/$(level)_fast.lib)
+$(foreach level,$(FLOW_PARTITIONS),$(eval FLOW_FLOORPLAN_$(level)_$(GRADE) := $(FLOW_FLOORPLAN_$(level))))
+FLOW_FLOORPLAN_rtu_top_$(GRADE) := $(filter-out build/%,$(FLOW_FLOORPLAN_rtu_top)) \
+  $(foreach level,$(FLOW_GRADE_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(call flow_design,$(level)).lef \
+    $(FLOW_WORK)/$(level)/views/$(call flow_design,$(level))_slow.lib \
+    $(FLOW_WORK)/$(level)/views/$(call flow_design,$(level))_fast.lib)
 FLOW_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 FLOW_PLACE_SCRIPTS_rtu_top := flow/scripts/top_global_place.tcl flow/scripts/port_buffers.tcl \
   flow/scripts/input_buffers.tcl
@@ -56,9 +71,13 @@ FLOW_GRT_SCRIPTS_rtu_slice := flow/scripts/repair_options.tcl
 FLOW_GRT_SCRIPTS_rtu_sched := flow/scripts/repair_options.tcl
 FLOW_GRT_SCRIPTS_rtu_top := flow/scripts/top_route_layers.tcl flow/scripts/repair_options.tcl tools/estimate_rules.tcl
 FLOW_CTS_SCRIPTS_rtu_top := flow/scripts/top_cts_repair.tcl tools/estimate_rules.tcl
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_PLACE_SCRIPTS_$(level)_$(GRADE) := $(FLOW_PLACE_SCRIPTS_$(level))) \
+  $(eval FLOW_GRT_SCRIPTS_$(level)_$(GRADE) := $(FLOW_GRT_SCRIPTS_$(level))) \
+  $(eval FLOW_CTS_SCRIPTS_$(level)_$(GRADE) := $(FLOW_CTS_SCRIPTS_$(level))))
 
 # The top's GDS takes in the partitions' own
 FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_final,$(level))/6_final.gds)
+FLOW_GDS_rtu_top_$(GRADE) := $(foreach level,$(FLOW_GRADE_PARTITIONS),$(call flow_final,$(level))/6_final.gds)
 
 FLOW_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
 FLOW_GLOBAL_STAGES := 3_3_place_gp
@@ -84,8 +103,8 @@ endef
 define flow_level
 
 # Floorplan: outline, macros, pins, scan flops, taps and supply grid
-$(FLOW_WORK)/$(1)/floorplan.sha: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(wildcard constraints/$(1)*.sdc) \
-    flow/$(1)/config.mk $(FLOW_FLOORPLAN_$(1)) tools/flow.mk FORCE
+$(FLOW_WORK)/$(1)/floorplan.sha: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(wildcard $(constraints_$(1))*.sdc) \
+    $(FLOW_CONFIG_$(1)) $(FLOW_FLOORPLAN_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/floorplan.done: $(FLOW_WORK)/$(1)/floorplan.sha
@@ -98,7 +117,7 @@ $(FLOW_WORK)/$(1)/floorplan.done: $(FLOW_WORK)/$(1)/floorplan.sha
 	touch $$@
 
 # Global placement with the chains stitched
-$(FLOW_WORK)/$(1)/global.sha: $(FLOW_WORK)/$(1)/floorplan.sha flow/$(1)/config.mk \
+$(FLOW_WORK)/$(1)/global.sha: $(FLOW_WORK)/$(1)/floorplan.sha $(FLOW_CONFIG_$(1)) \
     $(FLOW_PLACE_SCRIPTS) $(FLOW_PLACE_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
@@ -108,7 +127,7 @@ $(FLOW_WORK)/$(1)/global.done: $(FLOW_WORK)/$(1)/global.sha $(FLOW_WORK)/$(1)/fl
 	touch $$@
 
 # Repair and detailed placement
-$(FLOW_WORK)/$(1)/place.sha: $(FLOW_WORK)/$(1)/global.sha flow/$(1)/config.mk \
+$(FLOW_WORK)/$(1)/place.sha: $(FLOW_WORK)/$(1)/global.sha $(FLOW_CONFIG_$(1)) \
     flow/scripts/repair_setup.tcl tools/flow.mk FORCE
 	$$(content_stamp)
 
@@ -119,10 +138,10 @@ $(FLOW_WORK)/$(1)/place.done: $(FLOW_WORK)/$(1)/place.sha $(FLOW_WORK)/$(1)/glob
 
 # Placed timing at the slow corner in each mode, with the worst paths
 $(FLOW_WORK)/$(1)/timing.done: $(FLOW_WORK)/$(1)/place.done flow/scripts/place_timing.tcl \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+    $(constraints_$(1))_func.sdc $(constraints_$(1))_shift.sdc
 	$(foreach mode,func shift,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_timing.tcl \
 	  RUN_LOG_NAME_STEM=place_timing_$(mode) FLOW_MODE=$(mode) \
-	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc)
+	  FLOW_MODE_SDC=$(PROJECT_DIR)/$(constraints_$(1))_$(mode).sdc)
 	)
 	touch $$@
 
@@ -133,7 +152,7 @@ $(FLOW_WORK)/$(1)/checks.done: $(FLOW_WORK)/$(1)/global.done flow/scripts/ci_che
 	touch $$@
 
 # Clock tree, then repair against the port budgets measured on it
-$(FLOW_WORK)/$(1)/cts.sha: $(FLOW_WORK)/$(1)/place.sha flow/$(1)/config.mk $(FLOW_CTS_SCRIPTS) \
+$(FLOW_WORK)/$(1)/cts.sha: $(FLOW_WORK)/$(1)/place.sha $(FLOW_CONFIG_$(1)) $(FLOW_CTS_SCRIPTS) \
     $(FLOW_CTS_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
@@ -143,7 +162,7 @@ $(FLOW_WORK)/$(1)/cts.done: $(FLOW_WORK)/$(1)/cts.sha $(FLOW_WORK)/$(1)/place.do
 	touch $$@
 
 # Global routing with repair
-$(FLOW_WORK)/$(1)/grt.sha: $(FLOW_WORK)/$(1)/cts.sha flow/$(1)/config.mk $(FLOW_GRT_SCRIPTS_$(1)) tools/flow.mk FORCE
+$(FLOW_WORK)/$(1)/grt.sha: $(FLOW_WORK)/$(1)/cts.sha $(FLOW_CONFIG_$(1)) $(FLOW_GRT_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/grt.done: $(FLOW_WORK)/$(1)/grt.sha $(FLOW_WORK)/$(1)/cts.done
@@ -152,7 +171,7 @@ $(FLOW_WORK)/$(1)/grt.done: $(FLOW_WORK)/$(1)/grt.sha $(FLOW_WORK)/$(1)/cts.done
 	touch $$@
 
 # Detailed routing and fill cells
-$(FLOW_WORK)/$(1)/route.sha: $(FLOW_WORK)/$(1)/grt.sha flow/$(1)/config.mk tools/flow.mk FORCE
+$(FLOW_WORK)/$(1)/route.sha: $(FLOW_WORK)/$(1)/grt.sha $(FLOW_CONFIG_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/route.done: $(FLOW_WORK)/$(1)/route.sha $(FLOW_WORK)/$(1)/grt.done
@@ -166,7 +185,7 @@ $(FLOW_WORK)/$(1)/final.done: $(FLOW_WORK)/$(1)/route.done $(FLOW_GDS_$(1))
 	touch $$@
 
 # Last repairs on the routed database, as the ECO variant's final files
-$(FLOW_WORK)/$(1)/eco.sha: $(FLOW_WORK)/$(1)/route.sha flow/$(1)/config.mk flow/scripts/eco.tcl \
+$(FLOW_WORK)/$(1)/eco.sha: $(FLOW_WORK)/$(1)/route.sha $(FLOW_CONFIG_$(1)) flow/scripts/eco.tcl \
     flow/scripts/input_buffers.tcl tools/flow.mk FORCE
 	$$(content_stamp)
 
@@ -181,25 +200,25 @@ $(FLOW_WORK)/$(1)/eco.done: $(FLOW_WORK)/$(1)/eco.sha $(FLOW_WORK)/$(1)/final.do
 
 # Routed timing at every corner in each mode, from extracted parasitics
 $(FLOW_WORK)/$(1)/route_timing.done: $(call flow_final_done,$(1)) flow/scripts/place_timing.tcl \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+    $(constraints_$(1))_func.sdc $(constraints_$(1))_shift.sdc
 	$(foreach mode,func shift,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_timing.tcl \
 	  RUN_LOG_NAME_STEM=route_timing_$(mode) FLOW_STAGE=6_final FLOW_MODE=$(mode) \
-	  FLOW_MODE_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
+	  FLOW_MODE_SDC=$(PROJECT_DIR)/$(constraints_$(1))_$(mode).sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
 	)
 	touch $$@
 
 # Views of the routed partition for the parent, a session for each corner
 $(FLOW_WORK)/$(1)/views.done: $(call flow_final_done,$(1)) flow/scripts/write_views.tcl \
-    build/$(1)/synth/$(1)_view.sdc
+    build/$(1)/synth/$(call flow_design,$(1))_view.sdc
 	mkdir -p $(FLOW_WORK)/$(1)/views
 	$(foreach corner,slow typical fast,$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) FLOW_CORNER=$(corner) FLOW_VIEWS=$(PROJECT_DIR)/$(FLOW_WORK)/$(1)/views \
-	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(1)_view.sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
+	  FLOW_VIEW_SDC=$(PROJECT_DIR)/build/$(1)/synth/$(call flow_design,$(1))_view.sdc FLOW_VARIANT=$(call flow_final_variant,$(1)))
 	)
 	touch $$@
 
-$(FLOW_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1)_slow.lib $(FLOW_WORK)/$(1)/views/$(1)_typical.lib \
-    $(FLOW_WORK)/$(1)/views/$(1)_fast.lib: $(FLOW_WORK)/$(1)/views.done
+$(addprefix $(FLOW_WORK)/$(1)/views/$(call flow_design,$(1)),.lef _slow.lib _typical.lib _fast.lib): \
+    $(FLOW_WORK)/$(1)/views.done
 
 .PHONY: floorplan-$(1) global-$(1) place-$(1) timing-$(1) place-checks-$(1) cts-$(1) grt-$(1) route-$(1) \
   final-$(1) eco-$(1) route-timing-$(1) views-$(1)
@@ -217,12 +236,12 @@ route-timing-$(1): $(FLOW_WORK)/$(1)/route_timing.done
 views-$(1): $(FLOW_WORK)/$(1)/views.done
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Each level's final files come from its last stage, so that a parent or a
 # check that names one builds it from a clean checkout
 FLOW_FINAL_FILES := 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.sdc 6_final.spef
-$(foreach level,$(FLOW_LEVELS),$(eval $(addprefix $(call flow_final,$(level))/,$(FLOW_FINAL_FILES)): \
+$(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),$(eval $(addprefix $(call flow_final,$(level))/,$(FLOW_FINAL_FILES)): \
   $(call flow_final_done,$(level)) ;))
 
 # Continuous integration: the node slice through global placement, checked
@@ -277,25 +296,28 @@ place-images: $(FLOW_IMAGES)
 
 # Bump sites of the top as sign-off's supply feed points, a file that the
 # top's sign-off configuration includes
-signoff/rtu_top.bumps.toml: $(call flow_final_done,rtu_top) flow/scripts/bump_sources.tcl
-	$(call pnr_make,rtu_top,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
-	  FLOW_BUMPS=$(PROJECT_DIR)/$@ FLOW_VARIANT=$(call flow_final_variant,rtu_top))
+define flow_bumps
+signoff/$(1).bumps.toml: $(call flow_final_done,$(1)) flow/scripts/bump_sources.tcl
+	$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
+	  FLOW_BUMPS=$(PROJECT_DIR)/signoff/$(1).bumps.toml FLOW_VARIANT=$(call flow_final_variant,$(1)))
 
-.PHONY: bumps-rtu_top
-bumps-rtu_top: signoff/rtu_top.bumps.toml
+.PHONY: bumps-$(1)
+bumps-$(1): signoff/$(1).bumps.toml
+endef
+$(foreach level,rtu_top rtu_top_$(GRADE),$(eval $(call flow_bumps,$(level))))
 
 # Feed points of each partition where the top's via stacks land, a file that
 # its sign-off configuration includes. The top's M9 straps of each net are
 # 10 um apart (flow/scripts/pdn_top.tcl); a partition is fed at every other
 # stack, 20 um apart, which the plan allows at most.
 FLOW_LANDING_PITCH := 20
-$(foreach level,$(FLOW_PARTITIONS),$(eval signoff/$(level).landings.toml: $(call flow_final_done,$(level)) \
+$(foreach level,$(FLOW_PARTITIONS) $(FLOW_GRADE_PARTITIONS),$(eval signoff/$(level).landings.toml: $(call flow_final_done,$(level)) \
   flow/scripts/landing_sources.tcl ; \
   $(call pnr_make,$(level),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/landing_sources.tcl RUN_LOG_NAME_STEM=landings \
     LANDING_PITCH=$(FLOW_LANDING_PITCH) FLOW_LANDINGS=$(PROJECT_DIR)/signoff/$(level).landings.toml \
     FLOW_VARIANT=$(call flow_final_variant,$(level)))))
-$(foreach level,$(FLOW_PARTITIONS),$(eval landings-$(level): signoff/$(level).landings.toml))
-.PHONY: $(addprefix landings-,$(FLOW_PARTITIONS))
+$(foreach level,$(FLOW_PARTITIONS) $(FLOW_GRADE_PARTITIONS),$(eval landings-$(level): signoff/$(level).landings.toml))
+.PHONY: $(addprefix landings-,$(FLOW_PARTITIONS) $(FLOW_GRADE_PARTITIONS))
 
 # Routed pictures, signal wires shown
 $(foreach level,$(FLOW_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow_final_done,$(level)) \
@@ -334,6 +356,15 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level)-b: $(FLOW_WORK)/$(lev
 signoff-rtu_top-b: $(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))) $(FLOW_WORK)/rtu_top/revb.done \
     signoff/rtu_top.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),$(addprefix signoff-,$(FLOW_PARTITIONS)))
 	signoff run signoff/revb/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top-b
+
+# The 1 GHz grade, in configurations of its own
+$(foreach level,$(FLOW_GRADE_PARTITIONS),$(eval signoff-$(level): $(call flow_final_done,$(level)) \
+  $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
+  signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)))
+
+signoff-rtu_top_$(GRADE): $(addprefix signoff-,$(FLOW_GRADE_PARTITIONS)) $(call flow_final_done,rtu_top_$(GRADE)) \
+    signoff/rtu_top_$(GRADE).bumps.toml
+	signoff run signoff/rtu_top_$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top_$(GRADE)
 
 # Own checks and the equivalence tool after the runs, one revision at a time
 define signoff_own_a

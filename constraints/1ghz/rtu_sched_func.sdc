@@ -1,0 +1,3 @@
+# Ray scheduler, functional mode, 1 GHz grade
+set constraint_mode func
+source [file join [file dirname [info script]] rtu_sched.sdc]

@@ -1,0 +1,17 @@
+# Ray traversal unit top, 1 GHz grade: revision A's settings with the grade's
+# constraints, partition views and GDS
+include $(PROJECT_DIR)/flow/rtu_top/config.mk
+export DESIGN_NICKNAME = rtu_top_1ghz
+
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/views/rtu_slice.lef \
+  $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/views/rtu_sched.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/views/rtu_slice_slow.lib \
+  $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/views/rtu_sched_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/views/rtu_slice_fast.lib \
+  $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/views/rtu_sched_fast.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/base/6_final.gds \
+  $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/results/asap7/rtu_sched_1ghz/eco/6_final.gds
+
+export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_flow.sdc
