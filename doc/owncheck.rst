@@ -226,17 +226,161 @@ extracted wires. Without it, the first runs read about 445 ps of false setup
 and hold misses at the ports, which is how far the registers' clocks arrive
 behind the clock port at the slow corner.
 
-A path from an input to an output has both budgets counted from one
-register's clock pin. The layout tool's timer takes that pin's late arrival
-for the input and its early arrival for the output, with no reconvergence
-credit, so such a path reads about 84 ps worse here than in sign-off, whose
-timer takes the late arrival at both ends. The top's worst setup path here,
-``core_rst_n`` to ``done_valid`` at +26.4 ps, is that case: sign-off reads
-it at +108.7 ps (``runs/eco_reach.rst``, The frozen base).
+Every port budget of the top counts from one register's clock pin
+(``-reference_pin``), one pin for core_clk and one for axi_clk, so on a path
+from an input to an output (for example ``core_rst_n`` to ``done_valid``)
+both budgets count from the same pin. The layout tool's timer launches such a
+path at the pin's late arrival and captures it at the pin's early arrival,
+with no reconvergence credit, although both ends are the same clock edge at
+the same pin. At the slow corner that costs about 84 ps on core_clk.
+Sign-off's timer takes one arrival of the pin at both ends, so there the
+pin's latency cancels. The layout tool's timer does give that credit to a
+path that the reference register itself launches to an output.
+
+The script therefore times these paths apart. It reads the port budgets back
+from the session with ``write_sdc`` and groups the ports by the clock, clock
+edge and reference pin that their delays count from. Where inputs and outputs
+share a reference pin, it finds the worst setup and the worst hold path from
+those inputs to those outputs and adds the pin's late minus early arrival
+(from ``report_arrival``) to their slack. Those input and output pairs are
+then cut from the rest of the run with ``set_false_path``, so every path is
+timed once, and the worse of the two readings is the result. Paths between
+registers, from an input to a register and from a register to an output keep
+the timer's own reading, as do port pairs whose budgets count from different
+pins or edges and any port with delays from more than one pin. The log gives
+both readings of each clock's port pairs.
+
+A delay that can't be read back, a delay on anything but a port, and a
+reference pin without exactly one early and one late arrival of its clock
+edge fail the check. An output that misses on both kinds of path counts once
+in the TNS, at its worse slack.
+
+The bad input ``ports_budget.sdc`` has a path from ``rst_n`` to ``done`` with
+210.5 ps of gates in a 550 ps period, less 150 ps of input and 200 ps of
+output budget. With one arrival of the reference pin it misses by 10.5 ps,
+and the timer alone reads 37.7 ps worse, the pin's spread::
+
+    flat_timing: inputs to outputs on clk from reference/CLK, 37.7 ps spread credited: setup -10.5 ps (-48.2 ps as timed) rst_n to done; hold 277.6 ps (239.9 ps as timed) rst_n to done
 
 The check fails when any netlist or SPEF is missing. ``OWNCHECK_FLAT_TRIAL=1``
 times the netlists without parasitics to try the run before routing, and its
 result is still a failure.
+
+Final databases of both revisions
+---------------------------------
+
+``make owncheck-flat-timing OWNCHECK_STAGE=6_final`` (revision A) and the same
+with ``OWNCHECK_REVISION=B`` were run on 2026-12-26, on commit f6e4ffc with
+the handling of port pairs above, after the final databases of both revisions
+had been rebuilt that day. Both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Rev.
+     - Corner, mode
+     - Worst setup (ps) and path
+     - Worst hold (ps) and path
+   * - A
+     - SS, func
+     - +38.2, in u_sched, ``g_ray[29].u_entry.node_q[2]`` to
+       ``req_data_q[92]``
+     - +8.6, in u_sched, ``g_ray[57].u_entry.node_q[2]`` to
+       ``g_ray[53].u_entry.root_q[1]`` (SI)
+   * - A
+     - SS, shift
+     - +2,189.8, ``axi_rst_n`` to ``s_axi_awready``
+     - +8.6, as in func
+   * - A
+     - FF, func
+     - +176.9, ``core_rst_n`` to ``load_ready``
+     - +5.9, in u_slice2, ``u_load.held_data[12]`` to the SRAM's
+       ``wd_in[12]``
+   * - A
+     - FF, shift
+     - +2,317.2, ``axi_rst_n`` to ``s_axi_awready``
+     - +5.9, as in func
+   * - B
+     - SS, func
+     - +14.2, in u_sched, ``g_ray[29].u_entry.node_q[2]`` to
+       ``req_data_q[94]``
+     - +8.0, in u_sched, ``req_data_q[54]`` to
+       ``g_ray[31].u_entry.end_q[0]`` (SI)
+   * - B
+     - SS, shift
+     - +2,189.8, ``axi_rst_n`` to ``s_axi_awready``
+     - +8.0, as in func
+   * - B
+     - FF, func
+     - +176.9, ``core_rst_n`` to ``load_ready``
+     - +5.1, in u_sched, ``g_ray[8].u_entry.miss_node_q[2]`` to
+       ``g_ray[1].u_entry.root_q[7]`` (SI)
+   * - B
+     - FF, shift
+     - +2,317.2, ``axi_rst_n`` to ``s_axi_awready``
+     - +5.1, as in func
+
+The reference pins' spread was 83.7 ps (A) and 84.5 ps (B) on core_clk and
+43.2 ps on axi_clk at SS, and 45.5 ps, 44.9 ps and 23.8 ps at FF. The
+previous script, run by hand on the same databases, read the same worst hold
+in all eight sessions, and the same worst setup wherever that path did not
+run from an input to an output. It also read exactly its earlier results on
+the layouts before the rebuild, so the rebuild reproduced them. The port
+pairs moved by their spread. ``core_rst_n`` to ``done_valid`` at SS in the
+functional mode went from +26.4 to +110.1 ps (A) and from +25.6 to +110.1 ps
+(B), the worst setup at FF in the functional mode from +131.4 (A) and +132.0
+(B) to +176.9 ps, and the shift mode's worst setup from +2,146.6 to
++2,189.8 ps (SS) and from +2,293.4 to +2,317.2 ps (FF). Revision B's worst
+setup at SS was inside the scheduler before and stays there.
+
+Sign-off's runs of the top of the same day, on the layouts before the
+rebuild, read setup at +67.1 ps in both revisions and hold at +5.4 ps (A)
+and +1.4 ps (B). The table puts the flat check beside them on their worst
+paths, read in sessions set up as the check's and queried by path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path (ps)
+     - Sign-off
+     - Flat, A
+     - Flat, B
+   * - ``core_rst_n`` to ``done_valid``, setup, SS, func
+     - +108.7
+     - +110.1
+     - +110.1
+   * - ``load_valid`` to the load gate's clock gate enable, setup, SS, func
+       (sign-off's worst)
+     - +67.1
+     - +67.4
+     - +66.9
+   * - ``load_data[118]`` into ``u_load``, hold, FF, func (sign-off's worst
+       in A)
+     - +5.4 (A)
+     - +9.1
+     - 
+   * - ``u_dispatch.pin_valid`` to the SI pin of ``u_dispatch.pin_data[59]``,
+       hold, FF, func (sign-off's worst in B)
+     - +1.4 (B)
+     - 
+     - +5.7
+
+The 1.4 ps left on ``core_rst_n`` to ``done_valid`` is the flow's extraction
+against sign-off's (Reach of the revision-B ECO on the routed base, The
+frozen base). The check's worst setup lies inside the scheduler, which the
+top's sign-off sees only through the scheduler's timing view.
+
+Some of this stays open. On sign-off's worst hold paths of the top the flat
+check reads about 4 ps more slack than sign-off, so at the top the check's
+hold is no stricter than sign-off's. The check reads the flow's single SPEF
+at FF, where sign-off extracts the corner itself, but that was not tried as
+the cause. The 14 ps between the check's path inside the scheduler at SS
+(+38.2 ps in A) and the scheduler's own sign-off (+52.5 ps) was not traced
+either. Paths from an input to a register still get no credit for the clock
+path that the reference pin and the capturing register share, so they read
+pessimistic by an amount that was not measured on the design.
 
 
 Static drop at the top
@@ -365,6 +509,12 @@ Bad inputs
    * - ``flat_top.v``, ``flat_part.v`` and their SPEF
      - a path from the top into a partition against a 40 ps clock
      - ``FAIL setup``
+   * - ``ports_top.v``, ``ports_part.v``, their SPEF and
+       ``ports_budget.sdc``
+     - a path from ``rst_n`` to ``done``, both budgets from one register's
+       clock pin behind six clock buffers, 10.5 ps short with one arrival of
+       that pin
+     - ``FAIL setup -10.5 ps`` (-48.2 ps as the timer reads it)
    * - ``ir_corner_bumps.toml``, with the top's final DEF
        (``OWNCHECK_IR_FINAL_DEF``) and sign-off's power
      - the top fed from a single bump of each net at the south-west corner

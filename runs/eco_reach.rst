@@ -159,8 +159,8 @@ scheduler keeps the least setup after the trial (+17.3 ps in the flow mode),
 so its ECO recovers setup by resizing after the hold repair.
 
 The top's setup at SS reads +24.6 ps here, where sign-off read +67.1 ps on
-the same layout. The own flat timing check reads +26.4 ps. Both worst paths
-run from the ``core_rst_n`` input to the ``done_valid`` output, which
+the same layout. The own flat timing check read +26.4 ps then. Both worst
+paths run from the ``core_rst_n`` input to the ``done_valid`` output, which
 sign-off times at +108.7 ps, and the gap on that path was traced in the
 functional mode at SS. Both port budgets count from one register's clock pin
 (``-reference_pin``). The layout tool's timer launches from that pin's late
@@ -168,14 +168,14 @@ arrival and captures at its early arrival, with no reconvergence credit,
 while sign-off's timer (OpenSTA) takes the late arrival at both ends, so
 there the latency cancels:
 
-=====================================  ==========  ==========  ==========
-Port to port, SS, functional (ps)      Sign-off    Flat check  This trial
-=====================================  ==========  ==========  ==========
-Reference pin, launch (late)           563.7       562.7       566.9
-Logic, ``core_rst_n`` to ``done_valid``  209.1       207.7       209.1
-Reference pin, capture                 563.7       479.0       482.8
-Slack                                  +108.7      +26.4       +24.6
-=====================================  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========
+Port to port, SS, functional (ps)          Sign-off    Flat check  This trial
+=========================================  ==========  ==========  ==========
+Reference pin, launch (late)               563.7       562.7       566.9
+Logic, ``core_rst_n`` to ``done_valid``    209.1       207.7       209.1
+Reference pin, capture                     563.7       479.0       482.8
+Slack                                      +108.7      +26.4       +24.6
+=========================================  ==========  ==========  ==========
 
 Of the 82.3 ps between sign-off and the flat check, 83.7 ps is that choice
 of arrival and 1.4 ps comes back from the flow's extraction. Timed with
@@ -189,6 +189,18 @@ output, but they are not a miss. The 14 ps between the flat check's next
 path inside the scheduler (+38.2 ps at ``req_data_q[92]``) and the
 scheduler's own sign-off (+52.5 ps) was not traced, nor were the shift mode
 and FF.
+
+The own flat timing check has since been changed to time a path from an
+input to an output with one arrival of the reference pin, by adding the
+pin's late minus early arrival back to its slack (Molfetta-RTU own checks,
+Flat timing). ``make owncheck-flat-timing OWNCHECK_STAGE=6_final``, and the
+same with ``OWNCHECK_REVISION=B``, on commit f6e4ffc with that change and on
+the final databases rebuilt on 2026-12-26, read ``core_rst_n`` to
+``done_valid`` at +110.1 ps in both revisions, 1.4 ps above sign-off, with a
+spread of 83.7 ps (A) and 84.5 ps (B) at the reference pin. The check's worst
+setup at SS is then the path inside the scheduler, +38.2 ps in revision A and
++14.2 ps in revision B. The trial's column above is the layout tool's timer
+alone and keeps the gap.
 
 What was not checked
 --------------------

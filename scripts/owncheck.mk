@@ -259,7 +259,7 @@ owncheck-ir-partitions:
 OWNCHECK_SELFTEST := $(BUILD)/owncheck/selftest
 owncheck_bad := tests/cases/owncheck
 owncheck_selftests := scan-shift reset census-slvt census-hold census-utilization census-total \
-  clock-slew clock-slew-limit flat-timing
+  clock-slew clock-slew-limit flat-timing flat-timing-ports
 
 # The drop check's bad input is the final top fed from one corner, and the
 # data slew check's is the base's final scheduler, so they run only once the
@@ -334,6 +334,16 @@ owncheck-selftest-flat-timing:
 	  FLAT_PARTITIONS="flat_part $(owncheck_bad)/flat_part.v $(owncheck_bad)/flat_part.spef" \
 	  FLAT_LIBS="$(call owncheck_kit_libs,SS)" FLAT_SDC=$(owncheck_bad)/flat_short_clock.sdc FLAT_TRIAL=0 \
 	  $(OWNCHECK_TCL) scripts/flat_timing.tcl,FAIL setup -)
+
+# A path from an input to an output, both budgets from one register's clock
+# pin, that misses by 10.5 ps with one arrival of that pin (48.2 ps as the
+# timer reads it)
+owncheck-selftest-flat-timing-ports:
+	$(call owncheck_expect_failure,flat-timing-ports,FLAT_LABEL="ports_top slow func" FLAT_TOP=ports_top \
+	  FLAT_NETLIST=$(owncheck_bad)/ports_top.v FLAT_SPEF=$(owncheck_bad)/ports_top.spef \
+	  FLAT_PARTITIONS="ports_part $(owncheck_bad)/ports_part.v $(owncheck_bad)/ports_part.spef" \
+	  FLAT_LIBS="$(call owncheck_kit_libs,SS)" FLAT_SDC=$(owncheck_bad)/ports_budget.sdc FLAT_TRIAL=0 \
+	  $(OWNCHECK_TCL) scripts/flat_timing.tcl,FAIL setup -10.5 ps)
 
 # The top's final layout and power, fed from one bump of each net in a corner
 OWNCHECK_IR_FINAL_DEF ?= build/flow/rtu_top/results/asap7/rtu_top/$(call flow_final_variant,rtu_top)/6_final.def
