@@ -77,6 +77,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval FLOW_PLACE_SCRIPTS_$(level)_$(GRADE) := $(
 
 # The top's GDS takes in the partitions' own
 FLOW_GDS_rtu_top := $(foreach level,$(FLOW_PARTITIONS),$(call flow_final,$(level))/6_final.gds)
+# The grade's ECO stage also returns SLVT cells with slack to LVT
+$(foreach level,$(FLOW_GRADE_LEVELS),$(eval FLOW_ECO_SCRIPTS_$(level) := flow/scripts/vt_share.tcl))
 FLOW_GDS_rtu_top_$(GRADE) := $(foreach level,$(FLOW_GRADE_PARTITIONS),$(call flow_final,$(level))/6_final.gds)
 
 FLOW_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
@@ -186,7 +188,7 @@ $(FLOW_WORK)/$(1)/final.done: $(FLOW_WORK)/$(1)/route.done $(FLOW_GDS_$(1))
 
 # Last repairs on the routed database, as the ECO variant's final files
 $(FLOW_WORK)/$(1)/eco.sha: $(FLOW_WORK)/$(1)/route.sha $(FLOW_CONFIG_$(1)) flow/scripts/eco.tcl \
-    flow/scripts/input_buffers.tcl tools/flow.mk FORCE
+    flow/scripts/input_buffers.tcl $(FLOW_ECO_SCRIPTS_$(1)) tools/flow.mk FORCE
 	$$(content_stamp)
 
 $(FLOW_WORK)/$(1)/eco.done: $(FLOW_WORK)/$(1)/eco.sha $(FLOW_WORK)/$(1)/final.done
@@ -195,6 +197,9 @@ $(FLOW_WORK)/$(1)/eco.done: $(FLOW_WORK)/$(1)/eco.sha $(FLOW_WORK)/$(1)/final.do
 	mkdir -p $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco $(FLOW_WORK)/$(1)/logs/asap7/$(1)/eco \
 	  $(FLOW_WORK)/$(1)/reports/asap7/$(1)/eco
 	$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco)
+	$(foreach script,$(FLOW_ECO_SCRIPTS_$(1)),$(call pnr_make,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/$(script) \
+	  RUN_LOG_NAME_STEM=6_$(basename $(notdir $(script))) FLOW_VARIANT=eco)
+	)
 	$(call pnr_make,$(1),do-6_report do-gds FLOW_VARIANT=eco)
 	touch $$@
 
