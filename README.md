@@ -29,7 +29,7 @@ SRAMs have a typical view only, so figures on their paths are estimates.
 
 | Target | Revision A: required | Revision A: measured | Revision B: required | Revision B: measured |
 |---|---|---|---|---|
-| core_clk, setup at SS | 850 MHz, setup uncertainty 35 ps, WNS 0 or better | slice +229.7, scheduler +48.8, top +67.1 ps; flat +26.4 ps | same | slice +229.2, scheduler +30.5, top +67.1 ps; flat +14.2 ps |
+| core_clk, setup at SS | 850 MHz, setup uncertainty 35 ps, WNS 0 or better | slice +229.7, scheduler +48.8, top +67.1 ps; flat +38.2 ps | same | slice +229.2, scheduler +30.5, top +67.1 ps; flat +14.2 ps |
 | Hold, SS and FF | 5 ps uncertainty, 0 or better | slice +4.2, scheduler +5.6, top +5.4 ps; flat +5.9 ps | 10 ps uncertainty | slice +1.8, scheduler +3.3, top +1.4 ps; flat +5.1 ps |
 | Data transition | 150 ps | sign-off's electrical passes | 110 ps | electrical passes; own check 95.3 ps at worst |
 | Clock-path slew | 80 ps at every tree pin | slice 60.4, scheduler 64.9, top 62.7 ps | 80 ps | 64.8 ps at worst |
@@ -45,11 +45,14 @@ SRAMs have a typical view only, so figures on their paths are estimates.
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged |
 | Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars |
 
-The flat figures are the own flat timing check's. On a path from an input
-to an output its timer reads about 84 ps below sign-off, since it captures
-the port budgets' reference register at its early clock arrival; the top's
-flat worst path (`core_rst_n` to `done_valid`) is such a path, which
-sign-off reads at +108.7 ps (`runs/eco_reach.rst`, The frozen base).
+The flat figures are the own flat timing check's, renewed on the rebuilt
+layouts of both revisions at commit 1228805. A path from an input to an
+output is timed there with one arrival of the port budgets' reference
+register, as sign-off times it (`core_rst_n` to `done_valid` reads +110.1 ps,
+sign-off +108.7). The worst flat setup path of both revisions lies inside the
+scheduler (`g_ray[29]` node to the request register), 14 ps below the
+scheduler's own sign-off in revision A; that gap is not traced
+(Molfetta-RTU own checks, Flat timing).
 
 The base keeps room for the ECO revision: the scheduler's clock tree was
 rebuilt so that no tree pin reads over 76 ps at SS (64.9 ps), and the top's
