@@ -15,3 +15,7 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/results/asap7/r
 
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_func.sdc
 export FLOW_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_flow.sdc
+
+# SLVT share after the last repairs (flow/scripts/vt_share.tcl)
+export VT_SHARE_PCT = 24
+export VT_SHARE_MARGIN_PS = 30

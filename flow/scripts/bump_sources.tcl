@@ -110,7 +110,8 @@ for {set row 0} {$row < $rows} {incr row} {
 set out [open $::env(FLOW_BUMPS) w]
 puts $out "# Bump feed of the top for sign-off's drop analysis: $bumps bumps of $pad um"
 puts $out "# on a $pitch um checkerboard. Written by flow/scripts/bump_sources.tcl from the routed"
-puts $out "# top (make bumps-rtu_top); do not edit by hand."
+set config [file rootname [file rootname [file tail $::env(FLOW_BUMPS)]]]
+puts $out "# top (make bumps-$config); do not edit by hand."
 puts $out ""
 puts $out "\[power\]"
 foreach name {VDD VSS} {

@@ -38,7 +38,8 @@ set out [open $::env(FLOW_LANDINGS) w]
 puts $out "# Feed points of $::env(DESIGN_NAME) for sign-off's drop analysis: the top's via"
 puts $out "# stacks on its M6 straps, every $pitch um for each net. Written by"
 puts $out "# flow/scripts/landing_sources.tcl from the routed block"
-puts $out "# (make landings-$::env(DESIGN_NAME)); do not edit by hand."
+set config [file rootname [file rootname [file tail $::env(FLOW_LANDINGS)]]]
+puts $out "# (make landings-$config); do not edit by hand."
 puts $out ""
 puts $out "\[power\]"
 foreach name {VDD VSS} {
