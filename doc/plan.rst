@@ -870,6 +870,127 @@ paths no slower than in the base, because the top was closed against the
 base's views. The flow's ECO stage stops when a move exceeds the bound or
 when the changes exceed 4% of a level's placed cells.
 
+1 GHz grade
+===========
+
+The 1 GHz grade is a faster grade of the A-stepping: the same RTL, cycle for
+cycle, with core_clk at 1,000 ps, axi_clk at 2,000 ps (still divided by 2 from
+the core_clk source) and scan shift at 10 ns. It takes revision A's outlines,
+pin sides, PLL keep-out and partition sites, so that it drops into the place
+of revision A on the chip, and revision A's uncertainty (35 ps setup, 5 ps
+hold), transitions (150 ps data, 80 ps clock), 10% of cell area for hold
+buffers, 25% of cells in SLVT and 2 mW per SRAM. Its configurations are
+``rtu_slice_1ghz``, ``rtu_sched_1ghz`` and ``rtu_top_1ghz``, with constraints
+of their own (``constraints/1ghz``), flow settings that include revision A's,
+and build folders of their own. Revisions A and B stay as released.
+
+Budgets
+-------
+
+The top's port budgets keep revision A's shares of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Share outside
+     - Outside, inside (ps)
+   * - ``link*``, ``hit*``
+     - 40%
+     - 400, 600
+   * - ``ray_*``, ``done_*``
+     - 45%
+     - 450, 550
+   * - ``load_*``
+     - 50%
+     - 500, 500
+   * - ``s_axi_*``
+     - 50% of axi_clk
+     - 1,000, 1,000
+   * - ``core_rst_n``, ``axi_rst_n``
+     - 25% of their clock
+     - 250, 750 and 500, 1,500
+   * - scan ports
+     - 40% of their chain's clock
+     - 400, 600 (4,000, 6,000 in shift)
+
+The partitions keep revision A's shares too, counted from the channel
+registers at the top. The scheduler's inputs leave 200 ps outside, where a
+top register's clock to output (about 100 ps at SS with the port buffer) and
+one short wire take about 150 ps. Its outputs leave 500 ps, the slice's
+inputs 350 ps and its outputs 600 ps, for the links of u_slice1 and u_slice3
+that cross the slice below. The resets of the partitions leave 500 ps.
+
+The scan ports are the one place where a partition's budget and the top's
+count the same time, because chains 2 to 7 run straight from the top's
+``scan_in`` ports to the partitions and back to ``scan_out``. In revision A
+a partition kept 60% inside and the top gave 40% outside, which leaves
+nothing for the top's own wires between them. The grade splits the period
+in three: 40% outside the top, 10% (100 ps) for the top's wires and
+buffers, and 50% inside the partition. The partitions' scan budgets are
+therefore 50% (Constraints, 1 GHz grade).
+
+The tree is built with 30 ps of skew at most, and sign-off allows each
+level's registers 5% of the period (50 ps) from their mean arrival, which
+the port budgets count from. The top's tree is balanced to the partitions'
+own insertion, which their views give as clock tree paths (about 265 ps in
+the slice and 370 ps in the scheduler at SS in revision A).
+
+Static drop
+-----------
+
+The 3% a rail is shared as 0.5% in each partition and 2.5% at the top. In
+revision A the partitions read 0.19% (slice) and 0.21% (scheduler) in
+sign-off at 850 MHz. Their currents are nearly all switching and internal
+power, which scale with the clock (× 1.18), and the run along the M6
+straps between the top's via stacks is in those figures already, since
+sign-off feeds each partition at the stacks. That gives about 0.23% and
+0.25%, and the extra LVT and SLVT cells add leakage of well under 0.05%,
+so each partition keeps half of its 0.5%. The top read 1.49% (VDD) and
+1.67% (VSS) in revision A, most of it the partitions' current on its way
+through M9 and the stacks to their straps. It scales with the clock too:
+1.18 × 1.67% = 1.97%, which leaves about 0.5% of the top's 2.5%.
+
+Long paths
+----------
+
+The grade was placed first with revision A's flow settings, at SS with the
+scan flops, clock gates, derates and uncertainty in place (the placed timing
+report), and its worst paths were read before any change. Synthesis maps
+every level at 1,000 ps, which already costs only 0.9% of area in the
+scheduler (54,439 cells against 53,780).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Revision A at 850 MHz, sign-off unless said
+     - Where the grade's time comes from
+   * - Ray table through the pickers to the request registers (34 to 38
+       levels, scheduler)
+     - +48.8 ps
+     - The mapping at 1,000 ps and setup repair with SLVT on the picked
+       cells. Repair leaves SLVT on cells that later gained slack, so the
+       ECO stage returns those with the most slack to LVT until 24% of the
+       cells are SLVT.
+   * - Hit-order and link returns into a ray's status and its clock gates
+       (15 to 18 levels, scheduler, parent-fetch loop edge 5 to 6)
+     - +26.1 ps (``hit_data``) and +37.9 ps (``ret_data``) by the layout
+       tool's timer, which reads input paths below sign-off
+     - The same mapping and repair within the 200 ps input budget. The
+       worst ends are the ray table's clock-gate enables.
+   * - ``load_valid`` to the load gate's enable (top)
+     - +67.1 ps
+     - The input budget falls by 88 ps, and the gate's clock pin arrives
+       about 220 ps before the registers' mean. Repair sizes the four gates
+       on the way in SLVT (about 145 ps of logic).
+   * - ``core_rst_n`` to the ready and valid outputs (top)
+     - +108.7 ps
+     - 250 ps in and 400 to 500 ps out leave 250 to 350 ps. Only the
+       shrinking period costs, about 53 ps.
+
 Departures from the first plan
 ==============================
 

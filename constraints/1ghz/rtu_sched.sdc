@@ -13,8 +13,10 @@ set_max_transition -clock_path 80 [get_clocks core_clk]
 
 # Scan enable
 if {$constraint_mode in {func view}} {
+    # Functional mode holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$constraint_mode eq "shift"} {
+    # Scan shift holds scan_en high
     set_case_analysis 1 [get_ports scan_en]
 }
 

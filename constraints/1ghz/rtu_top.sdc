@@ -28,8 +28,10 @@ set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold
 
 # Scan enable
 if {$constraint_mode eq "func"} {
+    # Functional mode holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$constraint_mode eq "shift"} {
+    # Scan shift holds scan_en high
     set_case_analysis 1 [get_ports scan_en]
 }
 
