@@ -134,7 +134,12 @@ Every level is handed off in both revisions: revision A from its final
 database and revision B from the B-stepping ECO's database. ``make handoff``
 builds both, and ``make handoff-a`` or ``make handoff-b`` one of them, into
 ``build/handoff/A`` and ``build/handoff/B``, with a folder for each level.
-The files are built, never committed.
+The 1 GHz grade of the A-stepping is built by the same target into
+``build/handoff/1ghz``, with the same files, from the final databases,
+partition views and constraints of its own configurations
+(``make handoff-1ghz`` builds it alone). One level of any of the three is
+built by a target such as ``make handoff-1ghz-rtu_slice``. The files are
+built, never committed.
 
 .. list-table::
    :header-rows: 1

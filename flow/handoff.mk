@@ -1,12 +1,13 @@
-# Hand-off views of every level in both revisions
+# Hand-off views of every level in both revisions and in the 1 GHz grade
 #
 # Revision A comes from each level's final database and the partitions'
-# views, revision B from the variant revb and the views in views_revb. A
+# views, revision B from the variant revb and the views in views_revb, and
+# the grade from the final databases and views of its own configurations. A
 # level's files are written again when the hash of its inputs changes. The
 # manifest is written on every call, so that it names the commit checked out.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_REVISIONS := A B
+HANDOFF_REVISIONS := A B $(GRADE)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 handoff_short_slow := ss
@@ -17,18 +18,39 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The kit gives its SRAM as an abstract only, so its cell is empty in every GDS
 HANDOFF_ABSTRACT_ONLY := fakeram_.*
 
+# Name in the manifest and in the make targets by revision
+handoff_title_A := revision A
+handoff_title_B := revision B
+handoff_title_$(GRADE) := 1 GHz grade of revision A
+handoff_target_A := a
+handoff_target_B := b
+handoff_target_$(GRADE) := $(GRADE)
+
+# Configuration of a level by revision, whose flow folder, settings and
+# constraint stem the hand-off takes. $(1) level
+handoff_config_A = $(1)
+handoff_config_B = $(1)
+handoff_config_$(GRADE) = $(1)_$(GRADE)
+
 # Final files of each level by revision. Each can be set on the command
 # line to hand off another database.
-$(foreach level,$(FLOW_LEVELS),$(eval HANDOFF_FINAL_A_$(level) ?= $(call flow_final,$(level))))
+$(foreach revision,A $(GRADE),$(foreach level,$(FLOW_LEVELS), \
+  $(eval HANDOFF_FINAL_$(revision)_$(level) ?= $(call flow_final,$(call handoff_config_$(revision),$(level))))))
 $(foreach level,$(FLOW_LEVELS),$(eval HANDOFF_FINAL_B_$(level) ?= $(FLOW_WORK)/$(level)/results/asap7/$(level)/revb))
 
 # Flow variant, partition views and mode files by revision. $(1) level, $(2) mode
 handoff_variant_A = $(call flow_final_variant,$(1))
 handoff_variant_B = revb
+handoff_variant_$(GRADE) = $(call flow_final_variant,$(1)_$(GRADE))
 handoff_views_A = $(FLOW_WORK)/$(1)/views
 handoff_views_B = $(FLOW_WORK)/$(1)/views_revb
+handoff_views_$(GRADE) = $(FLOW_WORK)/$(1)_$(GRADE)/views
 handoff_mode_sdc_A = constraints/$(1)_$(2).sdc
 handoff_mode_sdc_B = constraints/$(1)_$(2)_b.sdc
+handoff_mode_sdc_$(GRADE) = $(constraints_$(1)_$(GRADE))_$(2).sdc
+
+# Constraints that every mode file of a level sources. $(1) revision, $(2) level
+handoff_body_sdc = $(constraints_$(call handoff_config_$(1),$(2))).sdc
 
 handoff_view_files = $(addprefix $(call handoff_views_$(1),$(2))/$(2),.lef _slow.lib _typical.lib _fast.lib)
 handoff_is_partition = $(filter $(1),$(FLOW_PARTITIONS))
@@ -37,12 +59,12 @@ handoff_is_partition = $(filter $(1),$(FLOW_PARTITIONS))
 handoff_inputs = $(addprefix $(HANDOFF_FINAL_$(1)_$(2))/6_final.,odb gds v spef) \
   $(if $(call handoff_is_partition,$(2)),$(call handoff_view_files,$(1),$(2)), \
     $(foreach level,$(FLOW_PARTITIONS),$(HANDOFF_DIR)/$(1)/$(level).sha)) \
-  $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc_$(1),$(2),$(mode))) constraints/$(2).sdc \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc_$(1),$(2),$(mode))) $(call handoff_body_sdc,$(1),$(2)) \
   flow/handoff.mk $(wildcard flow/scripts/handoff_*) /opt/signoff/sdc.tcl
 
 # One of the hand-off scripts in a session of the level's flow.
 # $(1) revision, $(2) level, $(3) script, $(4) log name, $(5) more variables
-handoff_run = $(call pnr_make,$(2),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/$(3).tcl \
+handoff_run = $(call pnr_make,$(call handoff_config_$(1),$(2)),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/$(3).tcl \
   RUN_LOG_NAME_STEM=handoff_$(4) FLOW_VARIANT=$(call handoff_variant_$(1),$(2)) \
   HANDOFF_FINAL=$(abspath $(HANDOFF_FINAL_$(1)_$(2))) HANDOFF_OUT=$(PROJECT_DIR)/$(HANDOFF_DIR)/$(1)/$(2) \
   $(if $(call handoff_is_partition,$(2)),, \
@@ -110,7 +132,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(FLOW_LEVELS), \
 # Every file of a revision with its hash, and where it came from
 define handoff_manifest
 $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(FLOW_LEVELS),$(HANDOFF_DIR)/$(1)/$(level).done) FORCE
-	{ echo "Molfetta-RTU hand-off, revision $(1)"; \
+	{ echo "Molfetta-RTU hand-off, $(handoff_title_$(1))"; \
 	  echo "commit $$$$(git rev-parse HEAD)"; \
 	  if git diff --quiet HEAD --; then echo "tracked files as committed"; \
 	  else echo "tracked files changed since the commit"; fi; \
@@ -122,7 +144,12 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_manifest,$(revision))))
 
-.PHONY: handoff handoff-a handoff-b
-handoff-a: $(HANDOFF_DIR)/A/MANIFEST.txt
-handoff-b: $(HANDOFF_DIR)/B/MANIFEST.txt
-handoff: handoff-a handoff-b
+# A revision, or one level of it, such as handoff-1ghz-rtu_slice
+handoff_targets := $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(handoff_target_$(revision)))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(handoff_target_$(revision)): \
+  $(HANDOFF_DIR)/$(revision)/MANIFEST.txt))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(FLOW_LEVELS), \
+  $(eval handoff-$(handoff_target_$(revision))-$(level): $(HANDOFF_DIR)/$(revision)/$(level).done)))
+
+.PHONY: handoff $(handoff_targets) $(foreach target,$(handoff_targets),$(addprefix $(target)-,$(FLOW_LEVELS)))
+handoff: $(handoff_targets)
