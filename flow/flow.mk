@@ -62,6 +62,7 @@ FLOW_FLOORPLAN_rtu_top_$(GRADE) := $(filter-out build/%,$(FLOW_FLOORPLAN_rtu_top
   $(foreach level,$(FLOW_GRADE_PARTITIONS),$(FLOW_WORK)/$(level)/views/$(call flow_design,$(level)).lef \
     $(FLOW_WORK)/$(level)/views/$(call flow_design,$(level))_slow.lib \
     $(FLOW_WORK)/$(level)/views/$(call flow_design,$(level))_fast.lib)
+FLOW_FLOORPLAN_rtu_top_$(GRADE) += flow/scripts/top_floorplan_pins.tcl flow/rtu_top_$(GRADE)/pins.tcl
 FLOW_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 FLOW_PLACE_SCRIPTS_rtu_top := flow/scripts/top_global_place.tcl flow/scripts/port_buffers.tcl \
   flow/scripts/input_buffers.tcl
@@ -298,6 +299,13 @@ doc/images/%_place.png: $(FLOW_WORK)/%/place.done flow/scripts/save_image.tcl
 
 .PHONY: place-images
 place-images: $(FLOW_IMAGES)
+
+# Revision A's top pins as the grade's pin map, a file that the grade's
+# floorplan reads. Revision A is frozen, so the map is written once and
+# committed.
+.PHONY: pin-map-rtu_top_$(GRADE)
+pin-map-rtu_top_$(GRADE): $(call flow_final,rtu_top)/6_final.def flow/scripts/pin_map.py
+	python3 flow/scripts/pin_map.py $< flow/rtu_top_$(GRADE)/pins.tcl "revision A's top"
 
 # Bump sites of the top as sign-off's supply feed points, a file that the
 # top's sign-off configuration includes

@@ -19,3 +19,8 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_flow.sdc
 # SLVT share after the last repairs (flow/scripts/vt_share.tcl)
 export VT_SHARE_PCT = 24
 export VT_SHARE_MARGIN_PS = 30
+
+# Revision A's pins, so that the grade drops into its place on the chip
+# (make pin-map-rtu_top_1ghz writes the map from revision A's final top)
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_floorplan_pins.tcl
+export FLOW_PIN_MAP = $(PROJECT_DIR)/flow/rtu_top_1ghz/pins.tcl
