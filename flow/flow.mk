@@ -355,10 +355,15 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level): $(call flow_final_do
   $(FLOW_WORK)/$(level)/views.done signoff/$(level).landings.toml ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)))
 
-# The top's run reads the partitions' runs under build/signoff: it waits for
-# both revisions' partition runs, so that no folder is being emptied under it
+# A top's run reads the partitions' runs under build/signoff: within make
+# signoff it waits for every partition run of the three configurations, so
+# that no folder is being emptied under it
+signoff_partition_runs := $(addprefix signoff-,$(FLOW_PARTITIONS) $(addsuffix -b,$(FLOW_PARTITIONS)) \
+  $(FLOW_GRADE_PARTITIONS))
+signoff_wait = $(if $(filter signoff,$(MAKECMDGOALS)),$(signoff_partition_runs))
+
 signoff-rtu_top: $(addprefix signoff-,$(FLOW_PARTITIONS)) $(call flow_final_done,rtu_top) signoff/rtu_top.bumps.toml \
-    | $(if $(filter signoff,$(MAKECMDGOALS)),$(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))))
+    | $(signoff_wait)
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top
 
 # Revision B, the ECO on the frozen base, in configurations of its own
@@ -367,7 +372,7 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval signoff-$(level)-b: $(FLOW_WORK)/$(lev
   signoff run signoff/revb/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)-b))
 
 signoff-rtu_top-b: $(addsuffix -b,$(addprefix signoff-,$(FLOW_PARTITIONS))) $(FLOW_WORK)/rtu_top/revb.done \
-    signoff/rtu_top.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),$(addprefix signoff-,$(FLOW_PARTITIONS)))
+    signoff/rtu_top.bumps.toml | $(signoff_wait)
 	signoff run signoff/revb/rtu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top-b
 
 # The 1 GHz grade, in configurations of its own
@@ -376,7 +381,7 @@ $(foreach level,$(FLOW_GRADE_PARTITIONS),$(eval signoff-$(level): $(call flow_fi
   signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(level)))
 
 signoff-rtu_top_$(GRADE): $(addprefix signoff-,$(FLOW_GRADE_PARTITIONS)) $(call flow_final_done,rtu_top_$(GRADE)) \
-    signoff/rtu_top_$(GRADE).bumps.toml
+    signoff/rtu_top_$(GRADE).bumps.toml | $(signoff_wait)
 	signoff run signoff/rtu_top_$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rtu_top_$(GRADE)
 
 # Own checks and the equivalence tool after the runs, one revision at a time
@@ -389,23 +394,33 @@ define signoff_own_b
 	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=B
 	$(MAKE) --no-print-directory $(addprefix equiv-revb-,$(FLOW_LEVELS))
 endef
+define signoff_own_grade
+	$(MAKE) --no-print-directory owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=$(GRADE)
+	$(MAKE) --no-print-directory equiv-final-$(GRADE)
+endef
 
-.PHONY: signoff signoff-a signoff-b $(addprefix signoff-,$(FLOW_LEVELS)) $(addsuffix -b,$(addprefix signoff-,$(FLOW_LEVELS)))
+.PHONY: signoff signoff-a signoff-b signoff-$(GRADE) $(addprefix signoff-,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS)) \
+  $(addsuffix -b,$(addprefix signoff-,$(FLOW_LEVELS)))
 signoff-a: signoff-rtu_top
 	$(signoff_own_a)
 
 signoff-b: signoff-rtu_top-b
 	$(signoff_own_b)
 
-# Both revisions: the six runs, then the own checks of A and of B
-signoff: signoff-rtu_top signoff-rtu_top-b
+signoff-$(GRADE): signoff-rtu_top_$(GRADE)
+	$(signoff_own_grade)
+
+# Both revisions and the grade: the nine runs, then the own checks of A, B
+# and the grade
+signoff: signoff-rtu_top signoff-rtu_top-b signoff-rtu_top_$(GRADE)
 	$(signoff_own_a)
 	$(signoff_own_b)
+	$(signoff_own_grade)
 
 # Release: every configuration again with the release bars, each in a folder
 # of its own under build/release, once make signoff has passed (make signoff
 # release runs both). A top's release run reads its partitions' release runs.
-SIGNOFF_CONFIGS := $(FLOW_LEVELS) $(addprefix revb/,$(FLOW_LEVELS))
+SIGNOFF_CONFIGS := $(FLOW_LEVELS) $(addprefix revb/,$(FLOW_LEVELS)) $(FLOW_GRADE_LEVELS)
 signoff_config_name = $(subst revb/,,$(1))$(if $(findstring revb/,$(1)),-b)
 release_targets := $(foreach config,$(SIGNOFF_CONFIGS),release-$(call signoff_config_name,$(config)))
 
@@ -413,10 +428,10 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval release-$(call signoff_config_name,$(
   signoff run signoff/$(config).toml -j $(SIGNOFF_THREADS) --release --out build/release/$(call signoff_config_name,$(config))))
 
 # Given with make signoff, each release run follows its level's run; a top's
-# release run follows its partitions' release runs
+# release run follows every partition's release run, as in make signoff
 $(if $(filter signoff,$(MAKECMDGOALS)),$(foreach target,$(release_targets),$(eval $(target): $(subst release-,signoff-,$(target)))))
-release-rtu_top: | $(addprefix release-,$(FLOW_PARTITIONS))
-release-rtu_top-b: | $(addsuffix -b,$(addprefix release-,$(FLOW_PARTITIONS)))
+release_partition_runs := $(subst signoff-,release-,$(signoff_partition_runs))
+release-rtu_top release-rtu_top-b release-rtu_top_$(GRADE): | $(release_partition_runs)
 
 .PHONY: release $(release_targets)
 release: $(release_targets)
