@@ -53,7 +53,7 @@ signoff-quick-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-quick/$*
 
 signoff-early-%: synth-%
-	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/signoff-early/$*
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$(top_$*).v --out $(BUILD)/signoff-early/$*
 
 signoff-early-placed-rtu_slice:
 	signoff run signoff/rtu_slice.toml --early $(placed_def_rtu_slice) --out $(BUILD)/signoff-early/rtu_slice-placed
@@ -63,9 +63,9 @@ signoff-early-placed-rtu_slice:
 # Continuous integration: every level's sources, bench and constraints, and the
 # node slice through global placement with its netlist proved against the RTL.
 # Every step runs, and any failure fails the whole.
-ci_steps := $(addprefix signoff-quick-,$(LEVELS)) place-ci-rtu_slice equiv-placed-rtu_slice \
-  signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top check-floorplan \
-  check-floorplan-test model-selftest owncheck-selftest
+ci_steps := $(addprefix signoff-quick-,$(LEVELS) $(GRADE_LEVELS)) place-ci-rtu_slice equiv-placed-rtu_slice \
+  signoff-early-placed-rtu_slice signoff-early-rtu_sched signoff-early-rtu_top \
+  $(addprefix signoff-early-,$(GRADE_LEVELS)) check-floorplan check-floorplan-test model-selftest owncheck-selftest
 
 ci:
 	@failed=""; passes=0; misses=0; \

@@ -116,10 +116,11 @@ netlists equal to the RTL in the same run. The release note
     make ci
 
 It runs the quick sign-off groups (lock, design, bench, coverage, mutants) on
-every level, the layout flow of the node slice through global placement with its
-checks, the equivalence of that netlist with the RTL, the early constraint
-checks on every level, the floorplan check and the own checks on their
-failing examples, and the model's self-test.
+every level of revision A and of the 1 GHz grade, the layout flow of the node
+slice through global placement with its checks, the equivalence of that
+netlist with the RTL, the early constraint checks on every level of both, the
+floorplan check and the own checks on their failing examples, and the
+model's self-test.
 `.ci/run` calls it; from a clean clone at commit 8cdef81 with an empty HOME
 it passed all 12 steps in 20 minutes. The testbench alone runs with `tb/run.sh`, and
 `python3 -m model.selftest` checks the reference model.
