@@ -20,7 +20,7 @@ flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
 
 # Levels whose last misses are mended on the routed database take their final
 # files from the ECO variant
-FLOW_ECO_LEVELS := rtu_sched rtu_top rtu_sched_$(GRADE) rtu_top_$(GRADE)
+FLOW_ECO_LEVELS := rtu_sched rtu_top rtu_slice_$(GRADE) rtu_sched_$(GRADE) rtu_top_$(GRADE)
 flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
 flow_final = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
 flow_final_done = $(FLOW_WORK)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,final).done

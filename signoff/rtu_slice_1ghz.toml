@@ -5,8 +5,8 @@ design = "designs/rtu_slice_1ghz.json"
 
 [files]
 synth = "build/rtu_slice_1ghz/synth/rtu_slice.v"
-def = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/base/6_final.def"
-gds = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/base/6_final.gds"
+def = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/eco/6_final.def"
+gds = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,7 +25,7 @@ reason = "the top's own scan chains are stitched after global placement, and sca
 [[macro]]
 name = "rtu_slice"
 lef = "build/flow/rtu_slice_1ghz/views/rtu_slice.lef"
-gds = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/base/6_final.gds"
+gds = "build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/eco/6_final.gds"
 lib = { slow = "build/flow/rtu_slice_1ghz/views/rtu_slice_slow.lib", typical = "build/flow/rtu_slice_1ghz/views/rtu_slice_typical.lib", fast = "build/flow/rtu_slice_1ghz/views/rtu_slice_fast.lib" }
 
 [[macro]]

@@ -10,7 +10,7 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/views/rtu_slic
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/views/rtu_slice_fast.lib \
   $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/views/rtu_sched_fast.lib
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/base/6_final.gds \
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/eco/6_final.gds \
   $(PROJECT_DIR)/build/flow/rtu_sched_1ghz/results/asap7/rtu_sched_1ghz/eco/6_final.gds
 
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/1ghz/rtu_top_func.sdc
