@@ -60,6 +60,36 @@ rtu_sched-b,setup_slack_ns,0.030512
 rtu_sched-b,synth_cells,53780
 rtu_sched-b,timed_endpoints,33610
 rtu_sched-b,wire_length_um,605209
+rtu_sched_1ghz,bench_answer_to_done_cycles,10
+rtu_sched_1ghz,bench_box_loop_cycles,14
+rtu_sched_1ghz,bench_box_test_cycles,6
+rtu_sched_1ghz,bench_climb_loop_cycles,21
+rtu_sched_1ghz,bench_dispatch_to_link_cycles,9
+rtu_sched_1ghz,bench_fetches_per_cycle,3.651
+rtu_sched_1ghz,bench_fetches_slice0,2650
+rtu_sched_1ghz,bench_fetches_slice1,2673
+rtu_sched_1ghz,bench_fetches_slice2,2879
+rtu_sched_1ghz,bench_fetches_slice3,2897
+rtu_sched_1ghz,bench_octant_fetches_per_cycle,3.3447
+rtu_sched_1ghz,bench_octant_fetches_slice0,2932
+rtu_sched_1ghz,bench_octant_fetches_slice1,2995
+rtu_sched_1ghz,bench_octant_fetches_slice2,2149
+rtu_sched_1ghz,bench_octant_fetches_slice3,2092
+rtu_sched_1ghz,bench_rays,64
+rtu_sched_1ghz,bench_steady_end_ns,7661
+rtu_sched_1ghz,bench_steady_start_ns,4581
+rtu_sched_1ghz,cell_area_um2,10334.4
+rtu_sched_1ghz,core_area_um2,15425.6
+rtu_sched_1ghz,die_area_um2,15695.1
+rtu_sched_1ghz,excepted_endpoints,0
+rtu_sched_1ghz,exceptions,2
+rtu_sched_1ghz,hold_slack_ns,0.005434
+rtu_sched_1ghz,period_ns,1
+rtu_sched_1ghz,power_mw,10.5953
+rtu_sched_1ghz,setup_slack_ns,0.041429
+rtu_sched_1ghz,synth_cells,54439
+rtu_sched_1ghz,timed_endpoints,33610
+rtu_sched_1ghz,wire_length_um,696014
 rtu_slice,bench_answer_to_done_cycles,10
 rtu_slice,bench_box_loop_cycles,14
 rtu_slice,bench_box_test_cycles,6
@@ -121,6 +151,36 @@ rtu_slice-b,setup_slack_ns,0.229179
 rtu_slice-b,synth_cells,2065
 rtu_slice-b,timed_endpoints,5328
 rtu_slice-b,wire_length_um,53281.8
+rtu_slice_1ghz,bench_answer_to_done_cycles,10
+rtu_slice_1ghz,bench_box_loop_cycles,14
+rtu_slice_1ghz,bench_box_test_cycles,6
+rtu_slice_1ghz,bench_climb_loop_cycles,21
+rtu_slice_1ghz,bench_dispatch_to_link_cycles,9
+rtu_slice_1ghz,bench_fetches_per_cycle,3.651
+rtu_slice_1ghz,bench_fetches_slice0,2650
+rtu_slice_1ghz,bench_fetches_slice1,2673
+rtu_slice_1ghz,bench_fetches_slice2,2879
+rtu_slice_1ghz,bench_fetches_slice3,2897
+rtu_slice_1ghz,bench_octant_fetches_per_cycle,3.3447
+rtu_slice_1ghz,bench_octant_fetches_slice0,2932
+rtu_slice_1ghz,bench_octant_fetches_slice1,2995
+rtu_slice_1ghz,bench_octant_fetches_slice2,2149
+rtu_slice_1ghz,bench_octant_fetches_slice3,2092
+rtu_slice_1ghz,bench_rays,64
+rtu_slice_1ghz,bench_steady_end_ns,7661
+rtu_slice_1ghz,bench_steady_start_ns,4581
+rtu_slice_1ghz,cell_area_um2,642.949
+rtu_slice_1ghz,core_area_um2,11504.5
+rtu_slice_1ghz,die_area_um2,11746.8
+rtu_slice_1ghz,excepted_endpoints,0
+rtu_slice_1ghz,exceptions,2
+rtu_slice_1ghz,hold_slack_ns,0.006509
+rtu_slice_1ghz,period_ns,1
+rtu_slice_1ghz,power_mw,20.7249
+rtu_slice_1ghz,setup_slack_ns,0.10956
+rtu_slice_1ghz,synth_cells,2053
+rtu_slice_1ghz,timed_endpoints,5328
+rtu_slice_1ghz,wire_length_um,52848.2
 rtu_top,bench_answer_to_done_cycles,10
 rtu_top,bench_box_loop_cycles,14
 rtu_top,bench_box_test_cycles,6
@@ -184,3 +244,34 @@ rtu_top-b,setup_slack_ns,0.067093
 rtu_top-b,synth_cells,6061
 rtu_top-b,timed_endpoints,14538
 rtu_top-b,wire_length_um,348565
+rtu_top_1ghz,bench_answer_to_done_cycles,10
+rtu_top_1ghz,bench_box_loop_cycles,14
+rtu_top_1ghz,bench_box_test_cycles,6
+rtu_top_1ghz,bench_climb_loop_cycles,21
+rtu_top_1ghz,bench_dispatch_to_link_cycles,9
+rtu_top_1ghz,bench_fetches_per_cycle,3.651
+rtu_top_1ghz,bench_fetches_slice0,2650
+rtu_top_1ghz,bench_fetches_slice1,2673
+rtu_top_1ghz,bench_fetches_slice2,2879
+rtu_top_1ghz,bench_fetches_slice3,2897
+rtu_top_1ghz,bench_octant_fetches_per_cycle,3.3447
+rtu_top_1ghz,bench_octant_fetches_slice0,2932
+rtu_top_1ghz,bench_octant_fetches_slice1,2995
+rtu_top_1ghz,bench_octant_fetches_slice2,2149
+rtu_top_1ghz,bench_octant_fetches_slice3,2092
+rtu_top_1ghz,bench_rays,64
+rtu_top_1ghz,bench_steady_end_ns,7661
+rtu_top_1ghz,bench_steady_start_ns,4581
+rtu_top_1ghz,cell_area_um2,1897.57
+rtu_top_1ghz,core_area_um2,102172
+rtu_top_1ghz,die_area_um2,103715
+rtu_top_1ghz,excepted_endpoints,0
+rtu_top_1ghz,exceptions,2
+rtu_top_1ghz,fetch_rate_per_64_rays,3.651
+rtu_top_1ghz,hold_slack_ns,0.007149
+rtu_top_1ghz,period_ns,1
+rtu_top_1ghz,power_mw,99.9073
+rtu_top_1ghz,setup_slack_ns,0.014441
+rtu_top_1ghz,synth_cells,6037
+rtu_top_1ghz,timed_endpoints,14538
+rtu_top_1ghz,wire_length_um,343285
