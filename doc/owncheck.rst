@@ -106,9 +106,10 @@ How to run
      - the drop and data slew checks on their bad inputs, which need the
        final layouts and sign-off's power
 
-Results and logs go to ``build/owncheck/STAGE``, or to
-``build/owncheck/B/STAGE`` for revision B. Each check prints a line per level
-or session and a closing line, for example::
+Results and logs go to ``build/owncheck/STAGE``, to
+``build/owncheck/B/STAGE`` for revision B, or to ``build/owncheck/1ghz/STAGE``
+for the 1 GHz grade. Each check prints a line per level or session and a
+closing line, for example::
 
     slvt_share: PASS worst 10.2% SLVT (rtu_sched), limit 25%
 
@@ -157,6 +158,9 @@ specification's minimum lengths, both from time zero. Valid and ready inputs
 are unknown while their domain is in reset and low after it, data inputs stay
 unknown throughout, and scan_en is low. The design's own assertions are off
 until both resets end, because from all X they fire on the first edge.
+The 1 GHz grade's runs clock core_clk at 1.0 ns instead
+(``reset_x.py --core-period``). No gate has a delay in these runs but the
+50 ps at register outputs, so the period changes only the time between edges.
 
 The control outputs watched are ``ray_ready``, ``done_valid``, ``load_ready``,
 ``link0_valid`` to ``link3_valid``, ``s_axi_awready``, ``s_axi_wready``,
@@ -482,6 +486,62 @@ with the base's constraints (150 ps). It has 32 data pins on 11 nets over
 ``make owncheck-selftest-layout`` runs it and continuous integration does not.
 
 
+1 GHz grade
+===========
+
+``OWNCHECK_REVISION=1ghz`` runs revision A's checks on the 1 GHz grade of
+the A-stepping, at any stage. Each level is read from the grade's own
+configuration (``rtu_slice_1ghz``, ``rtu_sched_1ghz`` and ``rtu_top_1ghz``).
+At ``6_final`` that is the variant which the flow finishes the configuration
+in, ``eco`` for all three levels of the grade, for example
+``build/flow/rtu_slice_1ghz/results/asap7/rtu_slice_1ghz/eco``. The top
+reads the partitions' views in ``build/flow/<partition>_1ghz/views``, the
+reset check the synthesized netlists in ``build/<level>_1ghz/synth``, and
+every session the grade's constraints (``constraints/1ghz/rtu_top_func.sdc``
+and so on). The RTL run of the reset check reads ``design.json``, because the
+grade has the same RTL. The data slew check is left out, as it is for
+revision A.
+
+The grade keeps revision A's uncertainty, transitions, hold buffer and SLVT
+limits, outlines and SRAM power (Molfetta-RTU specification, 1 GHz grade).
+The checks take the grade's clocks and its own split of the drop limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - Limit for the grade
+     - Source
+   * - ``scan_shift``, ``slvt_share``, ``hold_buffer_area``,
+       ``total_cells``, ``clock_path_slew``
+     - As for revision A: every chain, 25%, under 10%, about 110,000 and
+       80 ps
+     - Molfetta-RTU specification, 1 GHz grade
+   * - ``utilization``
+     - The plan's 52% (slice) and 50% (scheduler), within 1 point, by the
+       grade's synthesized cells in its outline
+     - The grade takes revision A's outlines, which these figures set
+       (Molfetta-RTU specification, 1 GHz grade and Placed outlines)
+   * - ``reset_four_state``
+     - As for revision A, with the bench clocked at the grade's core_clk
+     - Molfetta-RTU specification, 1 GHz grade
+   * - ``flat_timing``
+     - No negative slack, with core_clk at 1,000 ps and axi_clk at 2,000 ps
+       as the grade's constraints give them
+     - Molfetta-RTU specification, 1 GHz grade, Budgets
+   * - ``ir_partitions``
+     - 2.5% of 0.7 V (17.5 mV)
+     - The grade shares the 3% a rail as 0.5% in each partition and 2.5% at
+       the top (Molfetta-RTU specification, 1 GHz grade, Static drop)
+
+The drop check takes its power from sign-off's runs of the grade,
+``build/signoff/rtu_top_1ghz/power/instances.tsv`` for the top's table and
+``build/signoff/<partition>_1ghz/report.json`` for each partition, and feeds
+the top at ``signoff/rtu_top_1ghz.bumps.toml``. It fails until those runs
+exist.
+
+
 Bad inputs
 ==========
 
@@ -739,6 +799,74 @@ revision-B sign-off runs of the three levels had written their power.
      - pass
 
 
+Final layouts of the 1 GHz grade
+--------------------------------
+
+``make owncheck OWNCHECK_STAGE=6_final OWNCHECK_REVISION=1ghz`` was run on
+2026-12-26 on the grade's final databases of commit 9dd76b7 (the ``eco``
+variant of every level, the top rebuilt on the slice's ECO files), after the
+grade's sign-off runs of the three levels had passed and written their
+power. The flat timing figures rest on the SRAM's typical view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure at ``6_final``, 1 GHz grade
+     - Result
+   * - ``scan_shift``
+     - 8 chains at the top with 14,220 scan flops, the longest 4,092; the
+       slice's chain 883, the scheduler's 4,091 and 4,092
+     - pass
+   * - ``reset_four_state``
+     - 896 samples of 14 control outputs known on the RTL, the grade's
+       synthesized netlists and its final netlists, with core_clk at 1.0 ns
+     - pass
+   * - ``slvt_share``
+     - scheduler 24.0% (18,144 of 75,602 cells), top 8.8%, slice 0.2%
+     - pass
+   * - ``hold_buffer_area``
+     - slice 8.76% (697 buffers, 56.3 of 642.9 um²), top 1.49%, scheduler
+       1.32%
+     - pass
+   * - ``utilization``
+     - outline: slice 51.9% (plan 52%), scheduler 50.4% (plan 50%); final:
+       55.0%, 67.3% and the top 63.4% (not judged)
+     - pass
+   * - ``total_cells``
+     - 108,219 (top 14,677, scheduler 75,602, four slices of 4,485), 1.6%
+       under 110,000
+     - pass
+   * - ``clock_path_slew``
+     - worst 70.4 ps at SS at the input of a core_clk leaf buffer of the
+       top; scheduler 65.5 ps, slice 59.6 ps
+     - pass
+   * - ``flat_timing``
+     - setup +1.7 ps (slow, func, from the last flop of chain 6 in u_sched
+       to ``scan_out[6]``), hold +6.7 ps (fast, func, to an SI pin inside
+       u_sched)
+     - pass
+   * - ``ir_partitions``
+     - 2.96 mV (0.42%) on VDD and 4.14 mV (0.59%) on VSS, both at u_slice3,
+       from the 108 bumps of ``signoff/rtu_top_1ghz.bumps.toml`` with the
+       grade's sign-off power (99.9 mW in all, 20.72 mW a slice and
+       10.60 mW in the scheduler), against 2.5%; sign-off's own run of the
+       top reads 1.83%
+     - pass
+
+The worst functional setup path at SS runs from the last flop of the
+scheduler's chain 6 to the top's ``scan_out[6]``. It has 600 ps inside the
+top, 500 ps of them in the partition by the grade's split of the scan budget
+(Molfetta-RTU specification, 1 GHz grade, Budgets), and the flat check times
+both parts together. ``core_rst_n`` to ``link3_valid`` reads -12.9 ps as the
+timer times it at SS and +68.9 ps with the 81.8 ps spread of its reference
+pin credited, as described under Flat timing. Sign-off's run of the top, which
+sees the partitions through their timing views, reads setup at +14.4 ps and
+hold at +7.1 ps.
+
+
 Not covered
 ===========
 
@@ -747,8 +875,8 @@ Not covered
 * Figures that rest on the SRAM's timing use its typical view with a 10%
   derate and are estimates.
 * The drop check draws each partition's total evenly along its straps. The
-  drop inside each partition (1% of the 3%) is sign-off's, in the
-  partition's own run.
+  drop inside each partition (1% of the 3%, 0.5% in the 1 GHz grade) is
+  sign-off's, in the partition's own run.
 * The drop check rests on the layout tool's even spread of each partition's
   current along its pins, which a hand solve matched within 3% on a small case
   and on the top cut down to M6 to M9. No hand figure was made for the whole

@@ -2,9 +2,10 @@
 #
 # They read every level at the layout stage OWNCHECK_STAGE: 3_place (the
 # placed databases) by default, or 6_final once the flow has written the final
-# ones. OWNCHECK_REVISION=B reads revision B, which has final databases only.
-# doc/owncheck.rst describes each check and its limit. The tools they run on
-# are named in tools/owncheck.mk.
+# ones. OWNCHECK_REVISION=B reads revision B, which has final databases only,
+# and OWNCHECK_REVISION=1ghz the 1 GHz grade of revision A. doc/owncheck.rst
+# describes each check and its limit. The tools they run on are named in
+# tools/owncheck.mk.
 
 OWNCHECK_REVISION ?= A
 owncheck_revision_b := $(filter B,$(OWNCHECK_REVISION))
@@ -12,8 +13,8 @@ OWNCHECK_STAGE ?= $(if $(owncheck_revision_b),6_final,3_place)
 OWNCHECK_LEVELS := rtu_slice rtu_sched rtu_top
 OWNCHECK_PARTITIONS := rtu_slice rtu_sched
 
-ifeq ($(filter A B,$(OWNCHECK_REVISION)),)
-$(error OWNCHECK_REVISION is A or B, not $(OWNCHECK_REVISION))
+ifeq ($(filter A B $(GRADE),$(OWNCHECK_REVISION)),)
+$(error OWNCHECK_REVISION is A, B or $(GRADE), not $(OWNCHECK_REVISION))
 endif
 ifneq ($(owncheck_revision_b),)
 ifneq ($(OWNCHECK_STAGE),6_final)
@@ -21,9 +22,21 @@ $(error revision B has final databases only, so it needs OWNCHECK_STAGE=6_final)
 endif
 endif
 
-# Revision B keeps its results apart from the base's
-OWNCHECK_WORK = $(BUILD)/owncheck/$(if $(owncheck_revision_b),B/)$(OWNCHECK_STAGE)
-owncheck_scope := $(OWNCHECK_STAGE)$(if $(owncheck_revision_b), (revision B))
+# Configuration that builds a level in each revision. Revision B is an ECO in
+# revision A's configurations, while the grade has its own (rtu_slice_1ghz and
+# so on), which build the same designs.
+owncheck_config_A = $(1)
+owncheck_config_B = $(1)
+owncheck_config_$(GRADE) = $(1)_$(GRADE)
+owncheck_config = $(call owncheck_config_$(OWNCHECK_REVISION),$(1))
+
+# Revision B and the grade keep their results apart from the base's
+owncheck_folder_B := B/
+owncheck_folder_$(GRADE) := $(GRADE)/
+owncheck_title_B := revision B
+owncheck_title_$(GRADE) := 1 GHz grade
+OWNCHECK_WORK = $(BUILD)/owncheck/$(owncheck_folder_$(OWNCHECK_REVISION))$(OWNCHECK_STAGE)
+owncheck_scope := $(OWNCHECK_STAGE)$(if $(owncheck_title_$(OWNCHECK_REVISION)), ($(owncheck_title_$(OWNCHECK_REVISION))))
 OWNCHECK_CORNERS := slow fast
 OWNCHECK_MODES := func shift
 
@@ -31,7 +44,8 @@ OWNCHECK_MODES := func shift
 # its result is still a failure
 OWNCHECK_FLAT_TRIAL ?= 0
 
-# Limits and plan figures that no locked file holds
+# Limits and plan figures that no locked file holds. The grade keeps revision
+# A's outlines, so the plan's utilization holds for it too.
 OWNCHECK_CLOCK_SLEW_PS := 80
 OWNCHECK_PLAN_UTILIZATION := rtu_slice=52 rtu_sched=50
 owncheck_chains_rtu_slice := 1
@@ -40,8 +54,10 @@ owncheck_chains_rtu_top := 8
 
 # Databases, netlists and parasitics of a level at the stage. A corner's own
 # parasitics (STAGE_slow.spef) are taken where the flow writes them.
-owncheck_variant = $(if $(owncheck_revision_b),revb,$(if $(filter 6_final,$(OWNCHECK_STAGE)),$(call flow_final_variant,$(1)),base))
-owncheck_base = build/flow/$(1)/results/asap7/$(1)/$(call owncheck_variant,$(1))
+owncheck_variant = $(if $(owncheck_revision_b),revb,$(if $(filter 6_final,$(OWNCHECK_STAGE)),$\
+  $(call flow_final_variant,$(call owncheck_config,$(1))),base))
+owncheck_results = build/flow/$(call owncheck_config,$(1))/results/asap7/$(call owncheck_config,$(1))
+owncheck_base = $(call owncheck_results,$(1))/$(call owncheck_variant,$(1))
 owncheck_db = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).odb
 owncheck_netlist = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).v
 owncheck_spef = $(call owncheck_base,$(1))/$(OWNCHECK_STAGE).spef
@@ -52,8 +68,8 @@ owncheck_level_netlists = $(call owncheck_netlist,$(1)) \
 owncheck_macro_model := tb/models/fakeram_256x128.sv
 
 # Partition views and mode constraints of the revision. $(1) level, $(2) mode
-owncheck_views = build/flow/$(1)/$(if $(owncheck_revision_b),views_revb,views)
-owncheck_sdc = constraints/$(1)_$(2)$(if $(owncheck_revision_b),_b).sdc
+owncheck_views = build/flow/$(call owncheck_config,$(1))/$(if $(owncheck_revision_b),views_revb,views)
+owncheck_sdc = $(constraints_$(call owncheck_config,$(1)))_$(2)$(if $(owncheck_revision_b),_b).sdc
 
 # Liberty at a corner: the kit's three threshold voltages, the SRAM's typical
 # view, and at the top the partitions' views. $(1) level, $(2) corner
@@ -106,16 +122,22 @@ owncheck-scan-shift:
 # Four-state reset of the top: RTL, synthesized netlists, netlists at the stage
 owncheck_reset_runs := rtl synthesized $(OWNCHECK_STAGE)
 owncheck_reset_sources_rtl := --design design.json
-owncheck_reset_sources_synthesized := $(foreach level,$(OWNCHECK_LEVELS),--netlist $(BUILD)/$(level)/synth/$(level).v)
+owncheck_reset_sources_synthesized := $(foreach level,$(OWNCHECK_LEVELS),--netlist $\
+  $(BUILD)/$(call owncheck_config,$(level))/synth/$(level).v)
 owncheck_reset_sources_$(OWNCHECK_STAGE) = $(addprefix --netlist ,$(call owncheck_level_netlists,rtu_top))
 owncheck_reset_log = $(OWNCHECK_WORK)/reset/$(1).log
+
+# The bench clocks core_clk at revision A's 1.176 ns unless told otherwise
+owncheck_core_period_$(GRADE) := 1.0
+owncheck_core_period := $(owncheck_core_period_$(OWNCHECK_REVISION))
+owncheck_reset_period := $(if $(owncheck_core_period), --core-period $(owncheck_core_period))
 
 owncheck-reset:
 	@mkdir -p $(OWNCHECK_WORK)/reset
 	@rm -f $(foreach run,$(owncheck_reset_runs),$(call owncheck_reset_log,$(run)))
 	@$(foreach run,$(owncheck_reset_runs),python3 scripts/reset_x.py $(owncheck_reset_sources_$(run)) \
 	  --model $(owncheck_macro_model) --simulator $(OWNCHECK_SIM) --work $(OWNCHECK_WORK)/reset/$(run) \
-	  --label $(run) > $(call owncheck_reset_log,$(run)) 2>&1;) true
+	  --label $(run)$(owncheck_reset_period) > $(call owncheck_reset_log,$(run)) 2>&1;) true
 	@python3 scripts/session_verdict.py reset_four_state --details \
 	  $(foreach run,$(owncheck_reset_runs),$(call owncheck_reset_log,$(run)))
 
@@ -131,7 +153,8 @@ $(call owncheck_census,$(1),$(2)): $(or $(wildcard $(3)),owncheck-force) scripts
 endef
 
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),$(OWNCHECK_STAGE),$(call owncheck_db,$(level)))))
-$(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),1_synth,build/flow/$(level)/results/asap7/$(level)/base/1_synth.odb)))
+$(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_census_rule,$(level),1_synth,$\
+  $(call owncheck_results,$(level))/base/1_synth.odb)))
 
 owncheck-census: $(foreach level,$(OWNCHECK_LEVELS),$(call owncheck_census,$(level),$(OWNCHECK_STAGE)) \
   $(call owncheck_census,$(level),1_synth))
@@ -226,9 +249,10 @@ owncheck-flat-timing:
 # Static drop of the top, each partition's current drawn along its supply
 # straps. Power comes from sign-off's runs of the revision: the top's table of
 # instances, in which each partition is zero, and each partition's own total.
-OWNCHECK_TOP_IR_PCT := 2
+# The grade gives the top 2.5% of the 3% a rail and each partition 0.5%.
+OWNCHECK_TOP_IR_PCT := $(if $(filter $(GRADE),$(OWNCHECK_REVISION)),2.5,2)
 OWNCHECK_SUPPLY_V := 0.7
-owncheck_signoff_run = build/signoff/$(1)$(if $(owncheck_revision_b),-b)
+owncheck_signoff_run = build/signoff/$(call owncheck_config,$(1))$(if $(owncheck_revision_b),-b)
 OWNCHECK_IR_POWER ?= $(call owncheck_signoff_run,rtu_top)/power/instances.tsv
 OWNCHECK_IR_PARTITION_RUNS ?= rtu_slice=$(call owncheck_signoff_run,rtu_slice)/report.json \
   rtu_sched=$(call owncheck_signoff_run,rtu_sched)/report.json
@@ -252,7 +276,7 @@ owncheck-ir-partitions:
 	@mkdir -p $(owncheck_ir_work)
 	@rm -f $(owncheck_ir_logs)
 	@$(foreach net,$(owncheck_ir_nets),$(call owncheck_ir_session,$(net),$(OWNCHECK_IR_DEF),$\
-	  signoff/rtu_top.bumps.toml,$(owncheck_ir_work)) > $(owncheck_ir_work)/rtu_top_$(net).log 2>&1;) true
+	  signoff/$(call owncheck_config,rtu_top).bumps.toml,$(owncheck_ir_work)) > $(owncheck_ir_work)/rtu_top_$(net).log 2>&1;) true
 	@python3 scripts/session_verdict.py ir_partitions $(owncheck_ir_logs) --figure 'worst drop in %:max:\(([0-9.]+)% of'
 
 # Each check must fail on its bad input in tests/cases/owncheck, with its message

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that runs FILELIST TOP")
     parser.add_argument("--work", required=True)
     parser.add_argument("--label", required=True, help="what is simulated, for the result line")
+    parser.add_argument("--core-period", type=float, help="core_clk period in ns, if not the bench's own")
     args = parser.parse_args()
 
     def finish(passed, message, details=()):
@@ -54,10 +55,15 @@ def main():
         models = cell_models.write_models(work / "cells")
     except OSError as error:
         finish(False, f"can't prepare the cell models: {error}")
+    period = ""
+    if args.core_period is not None:
+        period_file = work / "core_period.svh"
+        period_file.write_text(f"`define RESET_X_CORE_PERIOD {args.core_period}\n")
+        period = f"{period_file.resolve()}\n"
     file_list = work / "files.f"
     file_list.write_text("".join(f"-v {path.resolve()}\n" for path in models)
                          + "".join(f"{path.resolve()}\n" for path in sources)
-                         + f"{BENCH}\n")
+                         + period + f"{BENCH}\n")
 
     log = work / "simulation.log"
     with open(log, "w") as output:

@@ -1,9 +1,13 @@
 // Four-state reset bench of rtu_top, for the RTL and its netlists
 `timescale 1ns/1ps
 
+`ifndef RESET_X_CORE_PERIOD
+`define RESET_X_CORE_PERIOD 1.176
+`endif
+
 module reset_x_bench;
 
-  localparam realtime CORE_HALF_PERIOD = 0.588;
+  localparam realtime CORE_HALF_PERIOD = `RESET_X_CORE_PERIOD / 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int WATCH_CYCLES = 64;
