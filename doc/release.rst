@@ -126,8 +126,58 @@ Known limits
   worst).
 - Revision B's hold margins in sign-off are small: +1.8 ps (slice),
   +3.3 ps (scheduler) and +1.4 ps (top), at 10 ps of uncertainty.
-- The scheduler's and the top's ``scan_out`` budgets count on the same time
+- In revisions A and B the partitions' and the top's scan budgets count on the same time
   on the path from the scheduler's last scan flop to the top's
   ``scan_out[7]``. Both revisions meet it, and the revision-B ECO keeps the
   partitions' port paths at their base slack.
 - The testbench's known gaps are listed in Testbench, Known gaps.
+
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 adds the 1 GHz grade of the A-stepping. Revisions A and B stay
+as released, with their RTL, constraints, scripts and configurations, and
+rebuild to the same databases. The grade is the same RTL, cycle for cycle,
+with core_clk at 1 GHz, axi_clk at 500 MHz and scan shift at 100 MHz. It
+takes revision A's outlines, pin sides, PLL keep-out and partition sites,
+and the top's signal pins at revision A's places, so it drops into revision
+A's place on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold
+     - Drop
+   * - ``rtu_slice_1ghz``
+     - +109.6 ps
+     - +6.5 ps
+     - 0.21%
+   * - ``rtu_sched_1ghz``
+     - +41.4 ps
+     - +5.4 ps
+     - 0.30%
+   * - ``rtu_top_1ghz``
+     - +14.4 ps
+     - +7.1 ps
+     - 1.83%
+
+These figures are the grade's sign-off runs in the working build of commit
+9dd76b7, all SIGNOFF PASS. The release is not yet built: the one
+clean-checkout run of ``make -j4 signoff release SIGNOFF_ARGS=--record``
+over all nine configurations has not been made, and no commit is named as
+release 1.1 until it has passed. The grade's own limits and where its time
+comes from are in the specification (1 GHz grade), and its runs in the run
+records.
+
+Further known limits of the grade:
+
+- The top closes with +14.4 ps on ``load_valid`` to the load gate's enable.
+  The gate's clock pin sees the edge 194 ps before the registers' mean
+  arrival, which the port budget counts from.
+- The own flat check reads +1.7 ps on the scheduler's scan chain 6 to
+  ``scan_out[6]``, where the grade's 40/10/50 split of the scan paths is
+  timed across both levels at once.
+- The partitions' pins are the grade's own; only the top's pins are
+  revision A's.

@@ -39,6 +39,9 @@ top-16   rtu_top    6_final     func  67.1      0.0         5.4        308      
 slice-b  rtu_slice  6_final B   func  229.2     0.0         1.8                  0    633.9            4,364   revb_eco.rst
 sched-b  rtu_sched  6_final B   func  30.5      0.0         3.3                  0    9,762.1          71,463  revb_eco.rst
 top-b    rtu_top    6_final B   func  67.1      0.0         1.4                  0    1,950.4          15,062  revb_eco.rst
+slice-g  rtu_slice  6_final G   func  109.6     0.0         6.5                  0    642.9            4,485   grade_1ghz.rst
+sched-g  rtu_sched  6_final G   func  41.4      0.0         5.4                  0    10,334.4         75,602  grade_1ghz.rst
+top-g    rtu_top    6_final G   func  14.4      0.0         7.1                  0    1,897.6          14,677  grade_1ghz.rst
 =======  =========  ==========  ====  ========  ==========  =========  ========  ===  ===============  ======  =====================
 
 top-1 stopped in the supply grid and has no timing. Blank overflow figures were
@@ -52,7 +55,9 @@ PASS. sched-6 and top-16 are the frozen base, revision A. The rows marked B
 are revision B, the ECO on that base; their hold is timed with revision B's
 10 ps of uncertainty, and their overflow was not recorded. Both revisions
 were rebuilt from a clean clone at commit cb11bb3 with the same figures
-(below).
+(below). The rows marked G are the 1 GHz grade of the A-stepping, timed at
+1,000 ps with revision A's uncertainty, from its sign-off runs in the
+working build of commit 9dd76b7; their overflow was not recorded.
 
 Rebuild from a clean clone
 --------------------------

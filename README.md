@@ -7,7 +7,8 @@ links, so a ray that has finished a subtree backs up by fetching its parent.
 The unit is built in ASAP7 at 850 MHz as a top level (`rtu_top`) with two
 hardened partitions, four node slices (`rtu_slice`, each with four
 `fakeram_256x128`) and one ray scheduler (`rtu_sched`), and keeps 64 rays in
-flight.
+flight. A 1 GHz grade of the A-stepping, the same RTL in revision A's
+outlines and pins, is built beside the two released revisions.
 
 ![Routed top level](doc/images/rtu_top_route.png)
 
@@ -26,24 +27,27 @@ earlier runs named in `runs/runs.rst` (slice-5, sched-6 and top-16 for A;
 slice-b, sched-b and top-b for B). Timing is sign-off's, at SS (0.63 V,
 100 C) and FF with 5% OCV, extracted parasitics and propagated clocks. The
 SRAMs have a typical view only, so figures on their paths are estimates.
+The 1 GHz grade's figures come from its sign-off runs in the working build of
+commit 9dd76b7 (runs `slice-g`, `sched-g` and `top-g` in `runs/runs.rst`); it
+has not yet been rebuilt from a clean clone (Release 1.1 below).
 
-| Target | Revision A: required | Revision A: measured | Revision B: required | Revision B: measured |
-|---|---|---|---|---|
-| core_clk, setup at SS | 850 MHz, setup uncertainty 35 ps, WNS 0 or better | slice +229.7, scheduler +48.8, top +67.1 ps; flat +38.2 ps | same | slice +229.2, scheduler +30.5, top +67.1 ps; flat +14.2 ps |
-| Hold, SS and FF | 5 ps uncertainty, 0 or better | slice +4.2, scheduler +5.6, top +5.4 ps; flat +5.9 ps | 10 ps uncertainty | slice +1.8, scheduler +3.3, top +1.4 ps; flat +5.1 ps |
-| Data transition | 150 ps | sign-off's electrical passes | 110 ps | electrical passes; own check 95.3 ps at worst |
-| Clock-path slew | 80 ps at every tree pin | slice 60.4, scheduler 64.9, top 62.7 ps | 80 ps | 64.8 ps at worst |
-| Hold buffers | under 10% of cell area per level | 6.67% at most (slice) | same | 6.80% at most (slice) |
-| SLVT | 25% of cells at most | 7.1% at most | same | 7.1% at most |
-| Static IR drop | 3% a rail, 1% per partition and 2% at the top | slice 0.19%, scheduler 0.21%; top 1.49% (VDD) and 1.67% (VSS) | same | top 1.49% and 1.67% in sign-off, 0.40% and 0.54% by the own check; partitions 0.19% and 0.21% |
-| ECO changes | | | 4% of each level's cells, cells moved locally | slice 59 of 173, scheduler 637 of 2,844, top 4 of 602; no cell moved over 0.76 um |
-| Frozen | | | clock tree, macros, pins, outline; logic unchanged | sign-off's frozen and equiv pass at every level |
-| DRC, LVS, routing | clean | clean at every level | clean | clean at every level |
-| Parent-fetch loop | 8 cycles or less | 7 cycles (`+test=latency`) | same | same RTL |
-| Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL |
-| Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 |
-| Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars |
+| Target | Revision A: required | Revision A: measured | Revision B: required | Revision B: measured | 1 GHz grade: required | 1 GHz grade: measured |
+|---|---|---|---|---|---|---|
+| core_clk, setup at SS | 850 MHz, setup uncertainty 35 ps, WNS 0 or better | slice +229.7, scheduler +48.8, top +67.1 ps; flat +38.2 ps | same | slice +229.2, scheduler +30.5, top +67.1 ps; flat +14.2 ps | 1 GHz, setup uncertainty 35 ps, WNS 0 or better | slice +109.6, scheduler +41.4, top +14.4 ps; flat +1.7 ps |
+| Hold, SS and FF | 5 ps uncertainty, 0 or better | slice +4.2, scheduler +5.6, top +5.4 ps; flat +5.9 ps | 10 ps uncertainty | slice +1.8, scheduler +3.3, top +1.4 ps; flat +5.1 ps | 5 ps uncertainty, 0 or better | slice +6.5, scheduler +5.4, top +7.1 ps; flat +6.7 ps |
+| Data transition | 150 ps | sign-off's electrical passes | 110 ps | electrical passes; own check 95.3 ps at worst | 150 ps | sign-off's electrical passes |
+| Clock-path slew | 80 ps at every tree pin | slice 60.4, scheduler 64.9, top 62.7 ps | 80 ps | 64.8 ps at worst | 80 ps at every tree pin | slice 59.6, scheduler 65.5, top 70.4 ps |
+| Hold buffers | under 10% of cell area per level | 6.67% at most (slice) | same | 6.80% at most (slice) | under 10% of cell area per level | 8.76% at most (slice) |
+| SLVT | 25% of cells at most | 7.1% at most | same | 7.1% at most | 25% of cells at most | 24.0% at most (scheduler) |
+| Static IR drop | 3% a rail, 1% per partition and 2% at the top | slice 0.19%, scheduler 0.21%; top 1.49% (VDD) and 1.67% (VSS) | same | top 1.49% and 1.67% in sign-off, 0.40% and 0.54% by the own check; partitions 0.19% and 0.21% | 3% a rail, 0.5% per partition and 2.5% at the top | slice 0.21%, scheduler 0.30%; top 1.64% (VDD) and 1.83% (VSS) |
+| ECO changes | | | 4% of each level's cells, cells moved locally | slice 59 of 173, scheduler 637 of 2,844, top 4 of 602; no cell moved over 0.76 um |  | last repairs at every level: hold on the extracted wires, and the scheduler's SLVT share from 25.9% to 24.0% |
+| Frozen | | | clock tree, macros, pins, outline; logic unchanged | sign-off's frozen and equiv pass at every level | revision A's outlines, pin sides, PLL keep-out and partition sites | all as revision A's, and the top's 1,521 signal pins at A's places |
+| DRC, LVS, routing | clean | clean at every level | clean | clean at every level | clean | clean at every level |
+| Parent-fetch loop | 8 cycles or less | 7 cycles (`+test=latency`) | same | same RTL | same, in cycles | same RTL; the twelve bench runs pass at every level |
+| Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL | same | 3.651 at 64 rays |
+| Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 | about 110,000 | 108,219 (4 x 4,485 + 75,602 + 14,677) |
+| Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged | revision A's | 404.8 x 256.2 um, keep-out 15.0% |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, and with the release bars @@RELEASE@@ |
 
 The flat figures are the own flat timing check's, renewed on the rebuilt
 layouts of both revisions at commit 1228805. A path from an input to an
@@ -72,6 +76,13 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
 | Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3 |
 | Release 1.0 | built and signed off from commit cb11bb3; the six release runs say SIGNOFF PASS (Release 1.0 below) |
+| 1 GHz grade, every level | SIGNOFF PASS at every level in the working build of 9dd76b7, the slice and scheduler also with the release bars @@GRADEREL@@; own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
+| 1 GHz grade, hand-off views | built into `build/handoff/1ghz` and read back in the working build |
+| Own flat timing check | times paths from an input to an output with one arrival of the reference register, as sign-off does; fails on its new bad input; renewed for both revisions |
+| Scan port budgets | split 40/10/50 between the top's outside, its wires and the partition in the grade's constraints; revision A's and B's constraints stay as released, with the overlap |
+| Hand-off notes | the sentence on the AXI response bits now matches the top's Liberty of both revisions |
+| Bad inputs of the own checks | moved under `tests/cases/owncheck` and `tests/cases/floorplan`; each check still fails on its input |
+| Release 1.1 | open: the clean-checkout `make signoff release` of all nine configurations with `--record` has not been run (Release 1.1 below) |
 
 No sign-off item is open, so there is no `signoff/pending`. Sign-off's drop
 solver draws each partition's whole current at the middle of each of its M6
@@ -80,12 +91,16 @@ solver spreads that current along the pins (Molfetta-RTU own checks, Static
 drop at the top).
 
 Known weaknesses are listed in `tb/README.rst` (the testbench), in
-`doc/owncheck.rst` (Not covered) and in the run records. Among them: the
-scheduler's `scan_out` budget (60% of the period inside) and the top's (40%
-outside the top) count on the same time on the one path that runs from the
-scheduler's last scan flop to the top's `scan_out[7]` without a register;
-revision A meets it, and revision B's ECO keeps each partition's port paths
-at their base slack for that reason.
+`doc/owncheck.rst` (Not covered) and in the run records. Among them: in
+revisions A and B the partitions' scan budgets (60% of the period inside)
+and the top's (40% outside the top) count on the same time on the paths
+that run from the top's scan ports straight to the partitions' and back;
+both revisions meet them, and revision B's ECO keeps each partition's port
+paths at their base slack for that reason. The grade's constraints split
+those paths so that the shares add up to the period. The grade's top closes
+with +14.4 ps on `load_valid` to the load gate's enable, whose clock pin
+sees the edge 194 ps before the registers' mean, and the grade's partition
+pins are its own, not revision A's (only the top's pins are revision A's).
 
 ## Release 1.0
 
@@ -111,6 +126,31 @@ both revisions passed and the equivalence tool proved all six final
 netlists equal to the RTL in the same run. The release note
 (`doc/release.rst`) says what each revision is and how to rebuild it.
 
+## Release 1.1
+
+Release 1.1 adds the 1 GHz grade of the A-stepping to revisions A and B,
+which keep their RTL, constraints, scripts and configurations. The grade is
+the same RTL, cycle for cycle, with core_clk at 1 GHz in revision A's
+outlines, pin sides, keep-out and partition sites, and with revision A's
+top pins (`runs/grade_1ghz.rst`, and the plan's 1 GHz grade section).
+
+| Configuration | Sign-off run (working build, 9dd76b7) | Release run |
+|---|---|---|
+| rtu_slice_1ghz | PASS, 28 checks | PASS, 29 checks |
+| rtu_sched_1ghz | PASS, 27 checks | PASS, 28 checks |
+| rtu_top_1ghz | PASS, 29 checks | @@TOPRELROW@@ |
+
+The release itself is open. Everything it needs is committed: `make
+signoff` builds and signs off all nine configurations, `make release` runs
+them again with the release bars, and `make handoff` builds the grade's
+views too. The one clean-checkout run of `make -j4 signoff release
+SIGNOFF_ARGS=--record` over the nine configurations has not been made, so
+no commit is named as release 1.1 yet. In the working build, revisions A
+and B were rebuilt from this checkout: their synthesized netlists are byte
+for byte the released ones, and their hand-off views equal release 1.0's
+apart from the dates in the GDS; their record check has not yet been run
+on that rebuild. The release note (`doc/release.rst`) has a section on 1.1.
+
 ## Test command
 
     make ci
@@ -127,16 +167,18 @@ it passed all 12 steps in 20 minutes. The testbench alone runs with `tb/run.sh`,
 
 The full build is `make signoff`. It synthesizes every level, runs the
 layout flow of revision A to GDS (with the ECO stage of the scheduler and the
-top) and the revision-B ECO on A's final databases, partitions first, and
-then the six sign-off runs, each level's partitions before its top. With
-`make -j4` the two revisions' runs go side by side, four threads each. After
-the runs come the own checks of each revision at `6_final` (revision A's with
+top), the revision-B ECO on A's final databases and the 1 GHz grade's own
+flow (with an ECO stage at every level), partitions first, and then the
+nine sign-off runs, each level's partitions before its top. With `make -j4`
+the runs go side by side, four threads each. After the runs come the own
+checks of each revision and of the grade at `6_final` (revision A's with
 their bad inputs) and the equivalence tool on every final netlist.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `make signoff-a` and
-`make signoff-b` run one revision, and `make release` runs the six
-configurations again with the release bars into `build/release`. `make
-handoff` builds the hand-off views of both revisions into `build/handoff`
-(doc/integration.rst, Hand-off).
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `make signoff-a`, `make
+signoff-b` and `make signoff-1ghz` run one of the three, and `make release`
+runs the nine configurations again with the release bars into
+`build/release`. `make handoff` builds the hand-off views of both revisions
+and the grade into `build/handoff` (Molfetta-RTU integration notes,
+Hand-off).
 
 A clean clone at commit cb11bb3 ran `make -j4 signoff release
 SIGNOFF_ARGS=--record` end to end in 3 h 35 min, and make ended without an
@@ -158,10 +200,10 @@ error (Release 1.0 below).
 | `tb/` | top-level testbench and the project's SRAM model |
 | `model/` | reference model, case generator and rate estimate |
 | `tests/` | generated cases, and the bad inputs of the own checks and the floorplan check |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode (`constraints/1ghz/` for the grade) |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement scripts and checks |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations and limits (`signoff/revb/` for revision B) |
+| `signoff/` | sign-off configurations and limits (`signoff/revb/` for revision B, `NAME_1ghz` for the grade) |
 | `eco/` | how revision B is built; RTL or test patches of a revision (none) |
 | `doc/` | specification and notes |
 | `runs/` | run table and records |
