@@ -333,7 +333,8 @@ $(foreach level,$(FLOW_PARTITIONS) $(FLOW_GRADE_PARTITIONS),$(eval landings-$(le
 .PHONY: $(addprefix landings-,$(FLOW_PARTITIONS) $(FLOW_GRADE_PARTITIONS))
 
 # Routed pictures, signal wires shown
-$(foreach level,$(FLOW_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow_final_done,$(level)) \
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_IMAGE_WIDTH_$(level)_$(GRADE) := $(FLOW_IMAGE_WIDTH_$(level))))
+$(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow_final_done,$(level)) \
   flow/scripts/save_image.tcl ; \
   mkdir -p doc/images && \
   $(call pnr_make,$(level),run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=route_image \
@@ -341,7 +342,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval doc/images/$(level)_route.png: $(call flow
     FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH_$(level)) FLOW_VARIANT=$(call flow_final_variant,$(level)),$(OPENROAD))))
 
 .PHONY: route-images
-route-images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_route.png)
+route-images: $(foreach level,$(FLOW_LEVELS) $(FLOW_GRADE_LEVELS),doc/images/$(level)_route.png)
 
 # Whole sign-off of every level from its final layout, partitions first: the
 # top's run needs theirs to have passed on the same GDS. Each run has its own

@@ -134,6 +134,11 @@ the same RTL, cycle for cycle, with core_clk at 1 GHz in revision A's
 outlines, pin sides, keep-out and partition sites, and with revision A's
 top pins (`runs/grade_1ghz.rst`, and the plan's 1 GHz grade section).
 
+![Routed top level of the 1 GHz grade](doc/images/rtu_top_1ghz_route.png)
+
+The grade's routed top (`make doc/images/rtu_top_1ghz_route.png`), with
+revision A's floorplan and pins.
+
 | Configuration | Sign-off run (working build, 9dd76b7) | Release run |
 |---|---|---|
 | rtu_slice_1ghz | PASS, 28 checks | PASS, 29 checks |
