@@ -166,8 +166,8 @@ slice through global placement with its checks, the equivalence of that
 netlist with the RTL, the early constraint checks on every level of both, the
 floorplan check and the own checks on their failing examples, and the
 model's self-test.
-`.ci/run` calls it; from a clean clone at commit 8cdef81 with an empty HOME
-it passed all 12 steps in 20 minutes. The testbench alone runs with `tb/run.sh`, and
+`.ci/run` calls it; from a clean clone at commit 4b4de18 with an empty HOME
+it passed all 18 steps in 47 minutes. The testbench alone runs with `tb/run.sh`, and
 `python3 -m model.selftest` checks the reference model.
 
 The full build is `make signoff`. It synthesizes every level, runs the
