@@ -106,15 +106,15 @@ Sign-off
 The grade's three configurations were then signed off in the working build
 of commit 9dd76b7 with ``SIGNOFF_ARGS=--record``, partitions first and then
 the top on the partitions' views, and every one said SIGNOFF PASS. The
-release runs of the slice and the scheduler, which add the check of the
-recorded figures, passed as well.
+release runs of all three, which add the check of the recorded figures,
+passed as well.
 
 ==============  ===========  =========  =========  ===========  ======  ===============
 Configuration   Setup at SS  Hold       Drop       Cells        Checks  Release run
 ==============  ===========  =========  =========  ===========  ======  ===============
 rtu_slice_1ghz  +109.6 ps    +6.5 ps    0.21%      4,485        28      PASS, 29 checks
 rtu_sched_1ghz  +41.4 ps     +5.4 ps    0.30%      75,602       27      PASS, 28 checks
-rtu_top_1ghz    +14.4 ps     +7.1 ps    1.83%      14,677       29      @@TOPREL@@
+rtu_top_1ghz    +14.4 ps     +7.1 ps    1.83%      14,677       29      PASS, 30 checks
 ==============  ===========  =========  =========  ===========  ======  ===============
 
 The drop is the worse rail, against 0.5% in each partition and 2.5% at the

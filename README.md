@@ -47,7 +47,7 @@ has not yet been rebuilt from a clean clone (Release 1.1 below).
 | Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL | same | 3.651 at 64 rays |
 | Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 | about 110,000 | 108,219 (4 x 4,485 + 75,602 + 14,677) |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged | revision A's | 404.8 x 256.2 um, keep-out 15.0% |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, and with the release bars @@RELEASE@@ |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, also with the release bars (working build) |
 
 The flat figures are the own flat timing check's, renewed on the rebuilt
 layouts of both revisions at commit 1228805. A path from an input to an
@@ -76,7 +76,7 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
 | Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3 |
 | Release 1.0 | built and signed off from commit cb11bb3; the six release runs say SIGNOFF PASS (Release 1.0 below) |
-| 1 GHz grade, every level | SIGNOFF PASS at every level in the working build of 9dd76b7, the slice and scheduler also with the release bars @@GRADEREL@@; own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
+| 1 GHz grade, every level | SIGNOFF PASS at every level in the working build of 9dd76b7, also with the release bars; own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
 | 1 GHz grade, hand-off views | built into `build/handoff/1ghz` and read back in the working build |
 | Own flat timing check | times paths from an input to an output with one arrival of the reference register, as sign-off does; fails on its new bad input; renewed for both revisions |
 | Scan port budgets | split 40/10/50 between the top's outside, its wires and the partition in the grade's constraints; revision A's and B's constraints stay as released, with the overlap |
@@ -143,7 +143,7 @@ revision A's floorplan and pins.
 |---|---|---|
 | rtu_slice_1ghz | PASS, 28 checks | PASS, 29 checks |
 | rtu_sched_1ghz | PASS, 27 checks | PASS, 28 checks |
-| rtu_top_1ghz | PASS, 29 checks | @@TOPRELROW@@ |
+| rtu_top_1ghz | PASS, 29 checks | PASS, 30 checks |
 
 The release itself is open. Everything it needs is committed: `make
 signoff` builds and signs off all nine configurations, `make release` runs
