@@ -54,15 +54,59 @@ bumps in a checkerboard, and the first whole run of the top to say SIGNOFF
 PASS. sched-6 and top-16 are the frozen base, revision A. The rows marked B
 are revision B, the ECO on that base; their hold is timed with revision B's
 10 ps of uncertainty, and their overflow was not recorded. Both revisions
-were rebuilt from a clean clone at commit cb11bb3 with the same figures
-(below). The rows marked G are the 1 GHz grade of the A-stepping, timed at
-1,000 ps with revision A's uncertainty, from its sign-off runs in the
-working build of commit 9dd76b7; their overflow was not recorded.
+were rebuilt from clean clones at commits cb11bb3 and d2f8ca3 with the same
+figures (below). The rows marked G are the 1 GHz grade of the A-stepping,
+timed at 1,000 ps with revision A's uncertainty, from its sign-off runs in
+the working build of commit 9dd76b7, which the clean clone at d2f8ca3
+gave again; their overflow was not recorded.
 
 Rebuild from a clean clone
 --------------------------
 
-A clean clone at commit cb11bb3 ran ``make -j4 signoff release
+Release 1.1: a clean clone at commit d2f8ca3 ran ``make -j4 signoff release
+SIGNOFF_ARGS=--record`` from an empty build folder. It built revision A,
+ran the revision-B ECO on A's final databases, built the 1 GHz grade, and
+ran the nine configurations, four threads each, four runs side by side::
+
+    SIGNOFF PASS rtu_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_slice-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched_1ghz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_sched-b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rtu_top-b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS rtu_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equalled the one in ``signoff.csv``, so ``--record`` left the
+file unchanged: A, B and the grade rebuild exactly from the committed
+files, and the grade's figures are those of slice-g, sched-g and top-g. The
+own checks at ``6_final`` passed for revision A (flat setup +38.2 ps and
+hold +5.9 ps, clock-path slew 64.9 ps, drop 0.40% and 0.54%, 103,533
+cells), for revision B (flat +14.2 and +5.1 ps, clock-path slew 64.8 ps,
+data slew 95.3 ps, drop 0.40% and 0.54%, 103,981 cells) and for the grade
+(SLVT 24.0%, hold buffers 8.76%, clock-path slew 70.4 ps, flat +1.7 and
++6.7 ps, drop 0.42% and 0.59%, 108,219 cells); the drop and data slew
+checks failed on their bad inputs, and the equivalence tool proved all
+nine final netlists equal to the RTL. Each configuration then ran again
+with the release bars, the tops' runs reading the partitions' release
+runs::
+
+    SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_slice-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_sched_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_sched-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The three tops' release runs had not ended when this was written. In the same clone, ``make handoff`` built the views of A, B and the
+grade and read them back. Against release 1.0's hand-off, every file of A
+and B is equal byte for byte but the GDS files, which differ only in the
+dates of their library and structure records, and the stamps and manifests
+that hold those files' hashes and the commit; the grade's views equal the
+working build's in the same way.
+
+Release 1.0: a clean clone at commit cb11bb3 ran ``make -j4 signoff release
 SIGNOFF_ARGS=--record`` from an empty build folder in 3 h 35 min, and make
 ended without an error. It built revision A, ran the revision-B ECO on A's
 final databases, and ran the six configurations, four threads each, the

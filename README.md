@@ -28,8 +28,9 @@ slice-b, sched-b and top-b for B). Timing is sign-off's, at SS (0.63 V,
 100 C) and FF with 5% OCV, extracted parasitics and propagated clocks. The
 SRAMs have a typical view only, so figures on their paths are estimates.
 The 1 GHz grade's figures come from its sign-off runs in the working build of
-commit 9dd76b7 (runs `slice-g`, `sched-g` and `top-g` in `runs/runs.rst`); it
-has not yet been rebuilt from a clean clone (Release 1.1 below).
+commit 9dd76b7 (runs `slice-g`, `sched-g` and `top-g` in `runs/runs.rst`). A
+clean clone of commit d2f8ca3 with an empty build folder rebuilt A, B and
+the grade and gave every figure of this table again (Release 1.1 below).
 
 | Target | Revision A: required | Revision A: measured | Revision B: required | Revision B: measured | 1 GHz grade: required | 1 GHz grade: measured |
 |---|---|---|---|---|---|---|
@@ -47,7 +48,7 @@ has not yet been rebuilt from a clean clone (Release 1.1 below).
 | Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL | same | 3.651 at 64 rays |
 | Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 | about 110,000 | 108,219 (4 x 4,485 + 75,602 + 14,677) |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged | revision A's | 404.8 x 256.2 um, keep-out 15.0% |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, also with the release bars (working build) |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, also with the release bars (clean clone of d2f8ca3; the top's release run there had not ended, it passed in the working build) |
 
 The flat figures are the own flat timing check's, renewed on the rebuilt
 layouts of both revisions at commit 1228805. A path from an input to an
@@ -72,17 +73,17 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | RTL of every level at full size | frozen at d91b7eb, RAYS 64 (`doc/plan.rst`, RTL freeze) |
 | Testbench, twelve runs | all pass in Verilator and in the project's simulator, and in gate simulation at every level |
 | Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI |
-| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass at `6_final` |
-| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from a clean clone of cb11bb3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
-| Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3 |
+| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too (in d2f8ca3's, the top's release run had not ended); own checks pass at `6_final` |
+| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too (in d2f8ca3's, the top's release run had not ended); own checks pass; every final netlist equivalent to the RTL |
+| Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3, and again in that of d2f8ca3, equal to release 1.0's but for the GDS dates |
 | Release 1.0 | built and signed off from commit cb11bb3; the six release runs say SIGNOFF PASS (Release 1.0 below) |
-| 1 GHz grade, every level | SIGNOFF PASS at every level in the working build of 9dd76b7, also with the release bars; own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
-| 1 GHz grade, hand-off views | built into `build/handoff/1ghz` and read back in the working build |
+| 1 GHz grade, every level | SIGNOFF PASS at every level from a clean clone of d2f8ca3, also with the release bars (the top's release run there had not ended; it passed in the working build); own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
+| 1 GHz grade, hand-off views | built into `build/handoff/1ghz` and read back in the clean clone of d2f8ca3 |
 | Own flat timing check | times paths from an input to an output with one arrival of the reference register, as sign-off does; fails on its new bad input; renewed for both revisions |
 | Scan port budgets | split 40/10/50 between the top's outside, its wires and the partition in the grade's constraints; revision A's and B's constraints stay as released, with the overlap |
 | Hand-off notes | the sentence on the AXI response bits now matches the top's Liberty of both revisions |
 | Bad inputs of the own checks | moved under `tests/cases/owncheck` and `tests/cases/floorplan`; each check still fails on its input |
-| Release 1.1 | open: the clean-checkout `make signoff release` of all nine configurations with `--record` has not been run (Release 1.1 below) |
+| Release 1.1 | open: in the clean clone of d2f8ca3 all nine sign-off runs and the six partition release runs say SIGNOFF PASS, `--record` left every figure as recorded, own checks, equivalence and hand-off pass; the three tops' release runs had not ended (Release 1.1 below) |
 
 No sign-off item is open, so there is no `signoff/pending`. Sign-off's drop
 solver draws each partition's whole current at the middle of each of its M6
@@ -128,33 +129,47 @@ netlists equal to the RTL in the same run. The release note
 
 ## Release 1.1
 
-Release 1.1 adds the 1 GHz grade of the A-stepping to revisions A and B,
-which keep their RTL, constraints, scripts and configurations. The grade is
-the same RTL, cycle for cycle, with core_clk at 1 GHz in revision A's
-outlines, pin sides, keep-out and partition sites, and with revision A's
-top pins (`runs/grade_1ghz.rst`, and the plan's 1 GHz grade section).
+Release 1.1 is being built and signed off from commit d2f8ca3; later
+commits change only documents and run records. It
+adds the 1 GHz grade of the A-stepping to revisions A and B, which keep
+their RTL, constraints, scripts and configurations. The grade is the same
+RTL, cycle for cycle, with core_clk at 1 GHz in revision A's outlines, pin
+sides, keep-out and partition sites, and with revision A's top pins
+(`runs/grade_1ghz.rst`, and the plan's 1 GHz grade section).
 
 ![Routed top level of the 1 GHz grade](doc/images/rtu_top_1ghz_route.png)
 
 The grade's routed top (`make doc/images/rtu_top_1ghz_route.png`), with
 revision A's floorplan and pins.
 
-| Configuration | Sign-off run (working build, 9dd76b7) | Release run |
+A clean clone of commit d2f8ca3 with an empty build folder ran `make -j4
+signoff release SIGNOFF_ARGS=--record`. Every configuration said SIGNOFF
+PASS in its sign-off run, and every partition again with the release bars;
+the three tops' release runs had not ended when this was written:
+
+| Configuration | Sign-off run | Release run |
 |---|---|---|
+| rtu_slice | PASS, 28 checks | PASS, 29 checks |
+| rtu_sched | PASS, 27 checks | PASS, 28 checks |
+| rtu_top | PASS, 29 checks | running |
+| rtu_slice-b | PASS, 29 checks | PASS, 30 checks |
+| rtu_sched-b | PASS, 28 checks | PASS, 29 checks |
+| rtu_top-b | PASS, 30 checks | running |
 | rtu_slice_1ghz | PASS, 28 checks | PASS, 29 checks |
 | rtu_sched_1ghz | PASS, 27 checks | PASS, 28 checks |
-| rtu_top_1ghz | PASS, 29 checks | PASS, 30 checks |
+| rtu_top_1ghz | PASS, 29 checks | running |
 
-The release itself is open. Everything it needs is committed: `make
-signoff` builds and signs off all nine configurations, `make release` runs
-them again with the release bars, and `make handoff` builds the grade's
-views too. The one clean-checkout run of `make -j4 signoff release
-SIGNOFF_ARGS=--record` over the nine configurations has not been made, so
-no commit is named as release 1.1 yet. In the working build, revisions A
-and B were rebuilt from this checkout: their synthesized netlists are byte
-for byte the released ones, and their hand-off views equal release 1.0's
-apart from the dates in the GDS; their record check has not yet been run
-on that rebuild. The release note (`doc/release.rst`) has a section on 1.1.
+Every figure equalled the one in `runs/signoff.csv`, so `--record` left
+the file unchanged, and the release runs' check of the recorded figures
+passed in the six partition runs: revisions A and B rebuild to release 1.0's databases, and the
+grade to the figures of its runs in the working build. The own checks of
+A, B and the grade passed and the equivalence tool proved all nine final
+netlists equal to the RTL in the same run (`runs/runs.rst`, Rebuild from a
+clean clone). In the same clone, `make handoff` built the views of A, B and
+the grade and read them back; A's and B's equal release 1.0's byte for
+byte apart from the dates in the GDS files (and the manifests and stamps
+that hold the GDS hashes and the commit). The release note
+(`doc/release.rst`) says what the grade is and what it leaves open.
 
 ## Test command
 
