@@ -163,11 +163,10 @@ A's place on the chip.
      - +7.1 ps
      - 1.83%
 
-Release 1.1 is being built from commit d2f8ca3. A clean clone of it
+Release 1.1 is commit d2f8ca3 (tag ``release-1.1``). A clean clone of it
 with an empty build folder ran ``make -j4 signoff release
 SIGNOFF_ARGS=--record``: all nine configurations, A's, B's and the grade's,
-said SIGNOFF PASS in their sign-off runs and the six partitions again with
-the release bars (the tops' release runs had not ended when this was written),
+said SIGNOFF PASS in their sign-off runs and again with the release bars,
 every recorded figure came out equal, and the own checks and the
 equivalence tool passed for all three. The figures above are the grade's
 from that run, equal to those of its runs in the working build of commit

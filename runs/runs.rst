@@ -64,7 +64,7 @@ Rebuild from a clean clone
 --------------------------
 
 Release 1.1: a clean clone at commit d2f8ca3 ran ``make -j4 signoff release
-SIGNOFF_ARGS=--record`` from an empty build folder. It built revision A,
+SIGNOFF_ARGS=--record`` from an empty build folder in 6 h 32 min. It built revision A,
 ran the revision-B ECO on A's final databases, built the 1 GHz grade, and
 ran the nine configurations, four threads each, four runs side by side::
 
@@ -98,8 +98,13 @@ runs::
     SIGNOFF PASS rtu_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS rtu_sched_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS rtu_sched-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rtu_top-b: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The three tops' release runs had not ended when this was written. In the same clone, ``make handoff`` built the views of A, B and the
+The release runs add the check of the recorded figures, which passed in
+all nine. make ended without an error after 6 h 32 min. In the same clone,
+while the tops' runs went on, ``make handoff`` built the views of A, B and the
 grade and read them back. Against release 1.0's hand-off, every file of A
 and B is equal byte for byte but the GDS files, which differ only in the
 dates of their library and structure records, and the stamps and manifests

@@ -48,7 +48,7 @@ the grade and gave every figure of this table again (Release 1.1 below).
 | Sustained rate, 6-cycle lane | 2.5 x RAYS / 64 fetches per cycle | 3.651 at 64 rays (`+test=workload`) | same | same RTL | same | 3.651 at 64 rays |
 | Cells, all levels routed | about 110,000 | 103,533 (4 x 4,338 + 71,120 + 15,061) | about 110,000 | 103,981 | about 110,000 | 108,219 (4 x 4,485 + 75,602 + 14,677) |
 | Top outline | about 1.6:1, PLL keep-out 15% | 404.8 x 256.2 um (1.58:1), keep-out 15.0% | frozen | unchanged | revision A's | 404.8 x 256.2 um, keep-out 15.0% |
-| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, also with the release bars (clean clone of d2f8ca3; the top's release run there had not ended, it passed in the working build) |
+| Sign-off | SIGNOFF PASS at every level | rtu_slice, rtu_sched, rtu_top: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice-b, rtu_sched-b, rtu_top-b: SIGNOFF PASS, also with the release bars | SIGNOFF PASS at every level | rtu_slice_1ghz, rtu_sched_1ghz, rtu_top_1ghz: SIGNOFF PASS, also with the release bars (clean clone of d2f8ca3) |
 
 The flat figures are the own flat timing check's, renewed on the rebuilt
 layouts of both revisions at commit 1228805. A path from an input to an
@@ -73,17 +73,17 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | RTL of every level at full size | frozen at d91b7eb, RAYS 64 (`doc/plan.rst`, RTL freeze) |
 | Testbench, twelve runs | all pass in Verilator and in the project's simulator, and in gate simulation at every level |
 | Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI |
-| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too (in d2f8ca3's, the top's release run had not ended); own checks pass at `6_final` |
-| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too (in d2f8ca3's, the top's release run had not ended); own checks pass; every final netlist equivalent to the RTL |
+| Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too; own checks pass at `6_final` |
+| Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
 | Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3, and again in that of d2f8ca3, equal to release 1.0's but for the GDS dates |
 | Release 1.0 | built and signed off from commit cb11bb3; the six release runs say SIGNOFF PASS (Release 1.0 below) |
-| 1 GHz grade, every level | SIGNOFF PASS at every level from a clean clone of d2f8ca3, also with the release bars (the top's release run there had not ended; it passed in the working build); own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
+| 1 GHz grade, every level | SIGNOFF PASS at every level from a clean clone of d2f8ca3, also with the release bars; own checks pass at `6_final` (flat setup +1.7 ps, on the scheduler's scan chain 6 to `scan_out[6]`); every final netlist equivalent to the RTL; no RTL change |
 | 1 GHz grade, hand-off views | built into `build/handoff/1ghz` and read back in the clean clone of d2f8ca3 |
 | Own flat timing check | times paths from an input to an output with one arrival of the reference register, as sign-off does; fails on its new bad input; renewed for both revisions |
 | Scan port budgets | split 40/10/50 between the top's outside, its wires and the partition in the grade's constraints; revision A's and B's constraints stay as released, with the overlap |
 | Hand-off notes | the sentence on the AXI response bits now matches the top's Liberty of both revisions |
 | Bad inputs of the own checks | moved under `tests/cases/owncheck` and `tests/cases/floorplan`; each check still fails on its input |
-| Release 1.1 | open: in the clean clone of d2f8ca3 all nine sign-off runs and the six partition release runs say SIGNOFF PASS, `--record` left every figure as recorded, own checks, equivalence and hand-off pass; the three tops' release runs had not ended (Release 1.1 below) |
+| Release 1.1 | built and signed off from commit d2f8ca3 (tag `release-1.1`); the nine sign-off runs and the nine release runs say SIGNOFF PASS in a clean clone, with every figure as recorded (Release 1.1 below) |
 
 No sign-off item is open, so there is no `signoff/pending`. Sign-off's drop
 solver draws each partition's whole current at the middle of each of its M6
@@ -129,8 +129,8 @@ netlists equal to the RTL in the same run. The release note
 
 ## Release 1.1
 
-Release 1.1 is being built and signed off from commit d2f8ca3; later
-commits change only documents and run records. It
+Release 1.1 was built and signed off from commit d2f8ca3 (tag
+`release-1.1`); later commits change only documents and run records. It
 adds the 1 GHz grade of the A-stepping to revisions A and B, which keep
 their RTL, constraints, scripts and configurations. The grade is the same
 RTL, cycle for cycle, with core_clk at 1 GHz in revision A's outlines, pin
@@ -143,25 +143,25 @@ The grade's routed top (`make doc/images/rtu_top_1ghz_route.png`), with
 revision A's floorplan and pins.
 
 A clean clone of commit d2f8ca3 with an empty build folder ran `make -j4
-signoff release SIGNOFF_ARGS=--record`. Every configuration said SIGNOFF
-PASS in its sign-off run, and every partition again with the release bars;
-the three tops' release runs had not ended when this was written:
+signoff release SIGNOFF_ARGS=--record` in 6 h 32 min, and make ended
+without an error. Every configuration said SIGNOFF PASS in its sign-off run
+and again with the release bars:
 
 | Configuration | Sign-off run | Release run |
 |---|---|---|
 | rtu_slice | PASS, 28 checks | PASS, 29 checks |
 | rtu_sched | PASS, 27 checks | PASS, 28 checks |
-| rtu_top | PASS, 29 checks | running |
+| rtu_top | PASS, 29 checks | PASS, 30 checks |
 | rtu_slice-b | PASS, 29 checks | PASS, 30 checks |
 | rtu_sched-b | PASS, 28 checks | PASS, 29 checks |
-| rtu_top-b | PASS, 30 checks | running |
+| rtu_top-b | PASS, 30 checks | PASS, 31 checks |
 | rtu_slice_1ghz | PASS, 28 checks | PASS, 29 checks |
 | rtu_sched_1ghz | PASS, 27 checks | PASS, 28 checks |
-| rtu_top_1ghz | PASS, 29 checks | running |
+| rtu_top_1ghz | PASS, 29 checks | PASS, 30 checks |
 
 Every figure equalled the one in `runs/signoff.csv`, so `--record` left
 the file unchanged, and the release runs' check of the recorded figures
-passed in the six partition runs: revisions A and B rebuild to release 1.0's databases, and the
+passed: revisions A and B rebuild to release 1.0's databases, and the
 grade to the figures of its runs in the working build. The own checks of
 A, B and the grade passed and the equivalence tool proved all nine final
 netlists equal to the RTL in the same run (`runs/runs.rst`, Rebuild from a
