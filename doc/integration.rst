@@ -50,7 +50,8 @@ To load a new scene:
    bit 11 at 0.
 2. Write LOAD_START with the first node index in bits 10:0 and bit 31
    inverted from its last written value.
-3. Wait at least 4 core cycles after the write response.
+3. Wait at least 4 core cycles, the first being the cycle in which
+   ``s_axi_bvalid`` is first high.
 4. Stream the nodes from that index on.
 
 Rays in flight read whichever version of a node is in memory when they fetch
@@ -96,16 +97,18 @@ lost without a completion, so the shader cluster dispatches them again.
 Power
 =====
 
-The unit is fed at flip-chip bumps, VDD and VSS alternating on a grid of 50 um
-or finer over the whole die, the PLL included. Each bump feeds the M9 straps
+The unit is fed at flip-chip bumps over the whole die, the PLL included, on
+the map that its static drop was signed off with. Each bump feeds the M9 straps
 of its net under its pad. The layout places 108 bumps with 16 um pads, in 12
 columns about 32.5 um apart (each centred on an M9 strap) and 9 rows 30 um
 apart, 54 of each net. The nets alternate along each row and each column (a
 checkerboard), so that every column of M9 straps is fed on both nets. The M9
 straps of each net stand 5 um apart, so each pad covers three straps of its
-net. ``flow/scripts/bump_sources.tcl`` writes the bump sites from the routed
-top. The unit's static drop budget is counted from the bumps, so the drop in
-the package and the bumps is the chip's.
+net. That map, or the same map with further bumps whose pads lie over M9
+straps of their net, keeps the drop within its budget; any other map needs a
+drop run of its own. ``flow/scripts/bump_sources.tcl`` writes the bump sites
+from the routed top. The unit's static drop budget is counted from the bumps,
+so the drop in the package and the bumps is the chip's.
 
 An earlier map put each net in whole columns, VDD and VSS in turn, so that one
 net's bumps stood 70 um apart across the die. Over u_slice3 a single M9 strap
@@ -123,8 +126,13 @@ Scan
 The unit has 8 scan chains, on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
 the chain of each bit listed in *Molfetta-RTU interfaces*. scan_en is held at
 1 through shift and at 0 in functional mode. Shift runs at 100 MHz on both
-clocks. The chain lengths come with each level's netlist. Shift does not write
-the SRAMs, so a loaded scene survives it.
+clocks. The chain lengths come with each level's netlist. The functional
+inputs are ignored during shift, and shift does not write the SRAMs, but a
+loaded scene is not kept through the return to functional mode: when scan_en
+falls, the flops that decode an SRAM write hold shifted data and may write a
+node at the first functional edges, before the resets reach them. After a
+shift, hold core_rst_n and axi_rst_n low for their minimum lengths with scan_en
+at 0, and load the scene again before any functional traffic.
 
 
 Hand-off

@@ -199,7 +199,11 @@ Chain  Clock       Registers
 
 Chains 0 and 1 are stitched in the layout, so ``scan_out[1:0]`` is tied low in
 the RTL. Scan shift does not write the SRAMs, and their read data is unknown
-while scan_en is high.
+while scan_en is high. The functional inputs are ignored during shift. When
+scan_en falls, the flops that decode an SRAM write hold shifted data and may
+write a node at the first functional edges, before the resets reach them. After
+a shift, both resets are held for their minimum length before functional
+traffic, and the scene is loaded again.
 
 
 Word layouts
@@ -338,7 +342,8 @@ taken there when ``done_ready`` is high.
      - first offer of the completion
      - 2
 
-Each further parent fetch before the first box fetch adds 7 cycles.
+Each further parent fetch or culled box fetch before the first link transfer
+adds 7 cycles.
 
 A tag stays in flight until its ray leaves the ray table. A dispatch for the
 tag of a completed ray is therefore taken when it is transferred while that
@@ -388,10 +393,10 @@ position, and discards a low half held from before.
 
 Software may write LOAD_START only while the stream is idle, with no beat
 offered (``load_valid`` low) and the previous node complete. It must then wait
-at least 4 core cycles, counted from the cycle in which the write response
-(``s_axi_bvalid``) is first high, before offering the first beat of the new
-scene. A beat offered earlier, or a restart written while a beat is offered,
-may land at either position.
+at least 4 core cycles, the first being the cycle in which ``s_axi_bvalid``
+is first high, before offering the first beat of the new scene. A beat
+offered earlier, or a restart written while a beat is offered, may land at
+either position.
 
 
 AXI4-Lite registers
@@ -471,10 +476,12 @@ SLVERR, a read returning 0 and a write being ignored.
      - 0
      - [31:0] core_clk cycles since the last clear or core reset, wrapping
 
-The read-only registers other than ID and CONFIG are kept on core_clk and
-cleared by a core reset and by a change of CLEAR. A clear takes effect within
-4 core cycles of the write response. A read returns a register's value from
-some cycle between the address transfer and the data transfer.
+The read-only registers other than ID and CONFIG are kept on core_clk. The
+counters and the credit-overflow flags are cleared by a core reset and by a
+change of CLEAR. A clear leaves LOAD_STATUS and the ray count of STATUS
+unchanged. A clear takes effect within 4 core cycles of the write response.
+A read returns a register's value from some cycle between the address
+transfer and the data transfer.
 
 
 Where requests meet
@@ -579,6 +586,8 @@ Partition ports
 
 Vectors over the four slices are flattened, slice k using bits
 ``[k*W +: W]``. Both partitions register their ``rst_n`` once more before use.
+``rst_n`` is held low for at least 16 cycles, and the inputs may carry
+transfers from the second edge at which ``rst_n`` is sampled high.
 
 rtu_sched
 ---------
@@ -609,7 +618,7 @@ hit_valid          in   4       hit-order return from lane k
 hit_data           in   4×16    hit-order word
 drop_dispatch      out  1       pulse per dropped dispatch
 drop_hit           out  4       pulse per dropped hit-order return, per lane
-rays_in_flight     out  8       rays dispatched and not yet completed
+rays_in_flight     out  8       rays in the ray table, as in STATUS bits 7:0
 =================  ===  ======  ================================================
 
 rtu_slice

@@ -377,11 +377,11 @@ per cycle while ``L`` is 6 or less, and a slower lane only lowers the rate.
 
 *Completion credits (8).* The scheduler takes a credit as it sends a
 completion (cycle 0). The top writes it into the queue (1), it is offered at
-the done port and popped when ``done_ready`` is high (2), the top registers the
-credit pulse (3), and the scheduler counts it (4) and can use it in cycle 5.
-Eight credits cover this with 3 to spare. When ``done_ready`` is held low the
-queue fills, and further completed rays wait in the ray table with their tags
-still busy.
+the done port and popped when ``done_ready`` is high (2), the queue registers
+the credit pulse as it is popped (2), the scheduler counts it (3), and it can
+be used in cycle 4. Eight credits cover the loop with 4 to spare. When
+``done_ready`` is held low the queue fills, and further completed rays wait in
+the ray table with their tags still busy.
 
 
 Sizing
@@ -716,9 +716,12 @@ M1 to M7 only), and via stacks through M7 onto the partitions' M6 straps every
 20 um or less. The M9 straps are 1.5 um wide, and those of one net stand 5 um
 apart (1.0 um apart from the other net's, the spacing that straps over 1 um
 wide need), so the stacks land every 5 um along each partition strap. The
-top is fed at flip-chip bumps, VDD and VSS alternating on a grid of 50 um or
-finer, each feeding the M9 straps under its pad. The bumps form a
-checkerboard on a 30 um grid (the integration notes, Power).
+top is fed at flip-chip bumps on the map that its drop was signed off with:
+108 bumps with 16 um pads, in 12 columns about 32.5 um apart, each on an M9
+strap, and 9 rows 30 um apart, VDD and VSS alternating along each row and
+column. Each bump feeds the M9 straps of its net under its pad. That map with
+further bumps, each pad over M9 straps of its net, also serves; any other map
+needs a drop run of its own (*Molfetta-RTU integration notes*, Power).
 
 The M8 straps stop at the partitions' edges. A stack from M9 down to a
 partition's M6 must keep its M8 landing clear of the other net's M8 straps, so

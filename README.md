@@ -102,6 +102,9 @@ those paths so that the shares add up to the period. The grade's top closes
 with +14.4 ps on `load_valid` to the load gate's enable, whose clock pin
 sees the edge 194 ps before the registers' mean, and the grade's partition
 pins are its own, not revision A's (only the top's pins are revision A's).
+The top's static drop is signed off only with the bump map that the layout
+places (Molfetta-RTU integration notes, Power); no other map has had a drop
+run.
 
 ## Release 1.0
 
