@@ -50,7 +50,22 @@ include scripts/owncheck.mk
 # level's synthesized netlist or on the placed slice, which the layout flow
 # names in placed_def_rtu_slice
 signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-quick/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff-quick/$*
+
+# Dispatch order bench, which sign-off also runs for coverage and mutants
+order_bench_files := tb/models/fakeram_256x128.sv tb/rtu_tb_pkg.sv tb/rtu_tb_lane.sv tests/rtu_order_tb.sv
+order_kit_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench-order:
+	mkdir -p $(BUILD)/order
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module rtu_order_tb \
+	  $(files_rtu_top) $(order_bench_files) -v $(order_kit_cells) \
+	  -Mdir $(BUILD)/order/obj -o rtu_order_tb > $(BUILD)/order/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/order/build.log; exit 1; }
+	$(BUILD)/order/obj/rtu_order_tb +test=order +period_ns=1.176 | tee $(BUILD)/order/run.log
+	test "$$(grep -v '^- ' $(BUILD)/order/run.log | tail -1)" = "BENCH PASS"
+
+.PHONY: bench-order
 
 signoff-early-%: synth-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$(top_$*).v --out $(BUILD)/signoff-early/$*

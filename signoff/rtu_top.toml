@@ -72,3 +72,17 @@ output_pct = [0.0, 50.0]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "responses are OKAY (00) or SLVERR (10), so bit 0 of BRESP and RRESP is tied low"
+
+# Dispatch order at the pickers, which the main testbench does not show
+[[extra_bench]]
+top = "rtu_order_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/rtu_tb_pkg.sv", "tb/rtu_tb_lane.sv", "tests/rtu_order_tb.sv"]
+plusargs = ["+test=order"]
+timescale = "1ns/1ps"
+
+# The age matrix without its column terms, which only the order bench shows
+[[fault]]
+name = "age_keep_column"
+patch = "tests/faults/age_keep_column.patch"
+command = "make bench-order"
+says = "out of dispatch order"

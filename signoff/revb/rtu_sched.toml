@@ -70,3 +70,33 @@ input_pct = [0.0, 50.0]
 name = ["scan_*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Dispatch order at the pickers, which the main testbench does not show. The
+# rest of the unit's RTL is part of this bench, as of the main one.
+[[extra_bench]]
+top = "rtu_order_tb"
+files = [
+  "rtl/rtu_axi_regs.sv",
+  "rtl/rtu_slice_credit.sv",
+  "rtl/rtu_slice_load.sv",
+  "rtl/rtu_sram.sv",
+  "rtl/rtu_slice_memory.sv",
+  "rtl/rtu_slice_queue.sv",
+  "rtl/rtu_slice_readout.sv",
+  "rtl/rtu_slice.sv",
+  "rtl/rtu_top_channel.sv",
+  "rtl/rtu_top_event_counter.sv",
+  "rtl/rtu_top_counters.sv",
+  "rtl/rtu_top_dispatch.sv",
+  "rtl/rtu_top_done_queue.sv",
+  "rtl/rtu_top_hit_stage.sv",
+  "rtl/rtu_top_link_stage.sv",
+  "rtl/rtu_top_load.sv",
+  "rtl/rtu_top.sv",
+  "tb/models/fakeram_256x128.sv",
+  "tb/rtu_tb_pkg.sv",
+  "tb/rtu_tb_lane.sv",
+  "tests/rtu_order_tb.sv"
+]
+plusargs = ["+test=order"]
+timescale = "1ns/1ps"
