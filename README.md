@@ -71,8 +71,9 @@ measured on the base before the freeze (`runs/eco_reach.rst`).
 | Specification, interfaces, integration notes, review table (`doc/`) | written; the dispatch queue's latency and tag reuse are stated |
 | Reference model and test cases (`model/`, `tests/cases/`) | written, self-test passes |
 | RTL of every level at full size | frozen at d91b7eb, RAYS 64 (`doc/plan.rst`, RTL freeze) |
-| Testbench, twelve runs | all pass in Verilator and in the project's simulator, and in gate simulation at every level |
-| Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI |
+| Testbench, twelve runs | all pass in Verilator and in gate simulation at every level; in the project's simulator every run fails, because it reads one port expression of the bench's lane connection as unknown (`tb/README.rst`, Known gaps) |
+| Dispatch order bench (`tests/rtu_order_tb.sv`) | passes in Verilator and in the project's simulator; the top's faults check plants the age matrix without its column terms, which the twelve runs miss, and this bench fails on it; sign-off counts it for coverage and mutants at the top and the scheduler, not at a release |
+| Coverage and mutants | 100% of lines at every level, 100% of branches in the partitions and 99.4% at the top; mutants caught 28/30 (slice), 30/30 (scheduler) and 30/30 (top); coverage runs in CI, and CI at 9999c7d, with the order bench counted at the top and the scheduler, gave the same figures |
 | Revision A, every level | frozen at 584595e; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too; own checks pass at `6_final` |
 | Revision B, every level | ECO stage at every level within 4%; SIGNOFF PASS at every level from clean clones of cb11bb3 and d2f8ca3, with the release bars too; own checks pass; every final netlist equivalent to the RTL |
 | Hand-off views (`make handoff`) | both revisions built and read back in the clean clone of cb11bb3, and again in that of d2f8ca3, equal to release 1.0's but for the GDS dates |
@@ -178,15 +179,17 @@ that hold the GDS hashes and the commit). The release note
 
     make ci
 
-It runs the quick sign-off groups (lock, design, bench, coverage, mutants) on
-every level of revision A and of the 1 GHz grade, the layout flow of the node
+It runs the quick sign-off groups (lock, design, bench, coverage, mutants,
+faults) on every level of revision A and of the 1 GHz grade, the layout flow of the node
 slice through global placement with its checks, the equivalence of that
 netlist with the RTL, the early constraint checks on every level of both, the
 floorplan check and the own checks on their failing examples, and the
 model's self-test.
 `.ci/run` calls it; from a clean clone at commit 4b4de18 with an empty HOME
-it passed all 18 steps in 47 minutes. The testbench alone runs with `tb/run.sh`, and
-`python3 -m model.selftest` checks the reference model.
+it passed all 18 steps in 47 minutes, and at commit 9999c7d, in a checkout
+whose build folder held only testbench builds, in 40 minutes. The testbench alone runs with `tb/run.sh`, the dispatch
+order bench with `make bench-order`, and `python3 -m model.selftest` checks
+the reference model.
 
 The full build is `make signoff`. It synthesizes every level, runs the
 layout flow of revision A to GDS (with the ECO stage of the scheduler and the
